@@ -142,7 +142,7 @@ For every complete block the correlator computes, for each lag l = 0 to ``LAGS``
 
 where x[n] are the block's symbols. Because p is QPSK the product is exact: x conj(p) = (x_I s_I + x_Q s_Q) + j (x_Q s_I - x_I s_Q). The sums are exact (21 bits). Each part of each lag is then narrowed to 16 bits: e = sat16(rn(h, 4)).
 
-Blocks of beams L, R, U and D are written to the beam bank of that beam as ``LAGS``/2 words of 64 bits. Word w, at address {term[4:0], w[2:0]}, holds ``[15:0]`` I and ``[31:16]`` Q of lag 2w, and ``[47:32]`` I and ``[63:48]`` Q of lag 2w+1. Words ``LAGS``/2 to 7 are never written. Boresight blocks and blocks with a reserved beam are not written to a bank. The block's writes start in the cycle after its last beat is registered and take ``LAGS``/2 consecutive cycles. A new block may start in the cycle after the last beat of the previous one.
+Blocks of beams L, R, U and D are written to the beam bank of that beam as ``LAGS``/2 words of 64 bits. Word w, at address {term[4:0], w[2:0]}, holds ``[15:0]`` I and ``[31:16]`` Q of lag 2w, and ``[47:32]`` I and ``[63:48]`` Q of lag 2w+1. Words ``LAGS``/2 to 7 are never written. Boresight blocks and blocks with a reserved beam are not written to a bank. With the block's last beat at the ``pil_`` port in cycle T, its writes take the ``LAGS``/2 consecutive cycles from T+6. A new block may start in the cycle after the last beat of the previous one.
 
 Freshness flags
 ---------------

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row gives the case that failed, its severity, what was changed, and the bench run or flow run that covers it. Rows R1 to R12 come from the first round. Rows S1 to S5 come from a second reading of the plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Dwell groups arrive back to back, one boresight block every 320 cycles. Retrains of about 1,080 cycles queue, the third terminal finishes 2,600 cycles after its capture, and blocks are dropped from the tenth on. The requirements give no frame spacing.
+     - serious
+     - The specification states the frame condition (boresight blocks at least 1,100 cycles apart), keeps eight capture slots for bursts, and counts late retrains and drops. Meeting 2,100 cycles at one block every 320 cycles would need about 13 complex taps a cycle, far beyond the planned size, so it is not taken. The spacing is an open question to the block owner.
+     - bench ``workload`` (retrain_cycles), bench ``burst`` (late and drop counts)
+   * - R2
+     - The ECO tap budget of 4.07 ns leaves 3.1 ns, which a 2.6 ns clock latency at the tap registers would use up.
+     - dismissed in part
+     - Port budgets count from the mean clock arrival, so insertion delay cancels. What remains is each port register's distance from the mean arrival, so port registers are placed on leaves near the mean.
+     - sign-off timing of the ECO revision (slack and clocks)
+   * - R3
+     - With a queue, the capture of block k+2 writes the macro that retrain k replays. Capture priority stalls the replay for up to 64 cycles, which the cycle count leaves out.
+     - moderate
+     - The trainer reads ahead. See S5 for the depth.
+     - bench ``burst``, assertion in the trainer
+   * - R4
+     - A reset of one domain alone, after an odd number of accesses, replays the last access (core reset) or performs an access that nobody issued (APB reset).
+     - serious
+     - Each domain sees the other's reset through its own synchronizer, either reset clears the handshake on both sides, and a pending access ends with PSLVERR.
+     - bench ``core_reset``, ``apb_reset``
+   * - R5
+     - A lost offset dwell leaves three flags set. The next frame's first offset block completes the set with stale estimates, a wrong command is sent, and the clean frame gets none.
+     - serious
+     - A boresight block, or an offset block whose flag is already set, clears the group first.
+     - bench ``lost_dwell``
+   * - R6
+     - After power-up or a core reset the angle state and working taps hold whatever the SRAMs hold. Gate-level runs from random starts cannot match, and the first commands steer at random.
+     - serious
+     - The engine resets disabled, and per-terminal valid bits make first use start from zero angle and rate and a unit centre tap.
+     - bench ``start_state``; gate-level runs from random and all-ones starts
+   * - R7
+     - An APB access whose setup phase falls in the first cycle after ``presetn`` rises is lost or hangs.
+     - moderate
+     - PREADY is low during the APB reset, and the slave starts an access on PSEL in either phase.
+     - bench ``core_reset``, ``apb_reset``
+   * - R8
+     - A tracking channel of about 250 um holds 57% of the logic in 18% of the core, which gives about 90% local density after the tree and repairs, where the four bank read buses converge.
+     - serious
+     - Channel heights follow the cell area that each channel holds (about 390, 330 and 200 um). The floorplan check holds each channel's density.
+     - placement runs in runs/, the floorplan check in CI
+   * - R9
+     - The angle-state macro near the middle of the spine blocks the only vertical path between the tracking channel and the spine, through the gaps of row N2.
+     - moderate
+     - The angle-state macro sits at the west end of the spine, under bank U.
+     - global-route congestion of the first placed run
+   * - R10
+     - The core was sized for 52% at the scan netlist, but the tree and repairs add 15 to 20%, so the final layout would read 56 to 57%.
+     - moderate
+     - 52% binds the final layout (cells without fill and decap, plus macros, over the core), within one point. The first floorplan starts near 48%, and the outline is fixed at RTL freeze from the first routed pass.
+     - utilization script on the final layout of both revisions
+   * - R11
+     - SRAM inputs need up to 1.0 ns of hold at the slow corner against 0.4 ns of register clock-to-output, so every driven SRAM input misses hold by about 0.6 ns.
+     - moderate
+     - The byte mask is tied high in every wrapper, the SRAM clock pins are clocked up to 0.4 ns early within the skew limit, and the remaining hold is fixed with delay cells, counted in the size.
+     - hold at both corners in the first routed sign-off run; the skew script
+   * - R12
+     - 194 pass-through pins a side at the default spacing on Metal3 span about 186 um, more than the corridor's height.
+     - moderate
+     - Pass-through pins alternate between Metal3 and Metal5 (about 95 um a side), and the corridor is at least as tall as the pin span.
+     - floorplan check of pin sides and the corridor; global-route congestion
+   * - S1
+     - Reset synchronizers assert asynchronously. When ``presetn`` alone falls just before a ``clk`` edge, core-side handshake flops that feed register enables and SRAM controls change inside the setup window of a running domain. The same holds for ``rst_n`` against ``apb_pready``.
+     - serious
+     - The other domain's reset reaches the handshake only through a plain two-stage synchronizer of the running domain's clock and acts as a synchronous clear. The toggles cross through three stages, so the clear always arrives no later than a toggle change caused by the same reset.
+     - bench ``core_reset``, ``apb_reset``; sign-off crossings
+   * - S2
+     - The plan does not say what happens to a third command while the beamformer holds ``steer_ready`` low with two commands queued. Waiting would back up the monopulse and lose later steps without a count.
+     - moderate
+     - The loop always finishes its update. A terminal whose command finds the queue full is marked pending, and its latest stored angles are sent once there is room.
+     - bench ``steer_stall``
+   * - S3
+     - Terminal 5 loses its L and boresight blocks in frame n. R, U and D stay set, and L of frame n+1 completes a set that mixes two frames. Disabling the engine mid-group leaves the same stale flags.
+     - serious
+     - The engine keeps one flag group for one terminal. A block of another terminal, a disable, or a timeout of 4,096 cycles clears it.
+     - bench ``lost_dwell``
+   * - S4
+     - A tap resend before a terminal's first retrain sends whatever the rounded-tap memory holds, with good parity.
+     - moderate
+     - The tap sender checks the terminal's valid bit and sends the unit centre tap when it is clear.
+     - bench ``tap_resend``
+   * - S5
+     - Four words of read-ahead last 64 cycles from the start of a capture burst, so the first read after the burst returns its data one or two cycles late at some phases.
+     - moderate
+     - The trainer keeps six words read ahead, which covers the burst and the read latency at every phase.
+     - bench ``burst`` (all 16 phases), assertion in the trainer

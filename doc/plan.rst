@@ -1,0 +1,137 @@
+Implementation plan
+===================
+
+The beam-tracking and equalizer-training engine (top module ``bte``) tracks up to 32 terminals of an E-band point-to-multipoint hub radio and retrains their equalizer taps. It is one flat block in IHP SG13G2 with a 135 MHz core clock, about 32,000 standard cells and 11 single-port SRAM macros. Its ports, registers and arithmetic are specified in :doc:`interface`. This chapter gives the structure, the clocking, the budgets and the floorplan.
+
+Data flow
+---------
+
+Pilot blocks enter at the north edge. The pilot input frames them into blocks of 64 beats, and the correlator turns each offset block into a 16-lag channel estimate that it writes to the beam bank of its beam. When a terminal's four offset estimates are complete, the monopulse unit reads the left and right banks, then the up and down banks, and forms the azimuth and elevation errors through the reciprocal table. The angle loop updates the terminal's angle and rate and issues a steering command at the north edge.
+
+Each boresight block is captured into one of eight slots of the two capture memories. The LMS trainer replays it against the terminal's working taps, writes the new taps back, and the tap sender sends the rounded taps on the tap update bus at the south edge.
+
+The soft-symbol bus crosses the block from west to east through two register stages and touches nothing else.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Pass-through
+     - ``bte_passthrough``
+     - Two register stages, one at the west pins and one at the east pins
+   * - Pilot input
+     - ``bte_pilot_in``
+     - Pin registers, block framing, pattern signs for each beat
+   * - Correlator
+     - ``bte_correlator``
+     - ``LAGS`` complex accumulators fed two symbols a cycle, hold bank, bank writer
+   * - Beam banks
+     - ``bte_beam_banks``
+     - Four 256x64 banks, read registers, arbitration
+   * - Monopulse
+     - ``bte_monopulse``
+     - Freshness flags, sum and difference, lag sums, normalization, reciprocal table, ratio
+   * - Angle loop
+     - ``bte_angle_loop``
+     - Second-order loop per terminal and axis, angle-state memory, steering queue
+   * - Capture
+     - ``bte_capture``
+     - Eight capture slots in two 256x48 memories
+   * - LMS trainer
+     - ``bte_lms``
+     - Delayed LMS over 128 symbols, 16 taps held in registers, working-tap memories
+   * - Tap sender
+     - ``bte_tap_sender``
+     - Rounded-tap memory, send queue, tap bus with parity
+   * - APB slave
+     - ``bte_apb``
+     - APB4 slave on ``pclk`` and the handshake into the core domain
+   * - Registers
+     - ``bte_regs``
+     - Register file, counters, memory windows
+
+SRAMs, clock gates and synchronizers are reached only through wrappers: ``bte_sram_256x64``, ``bte_sram_256x48``, ``bte_sram_256x16``, ``bte_sram_64x64``, ``bte_clock_gate`` (on ``sg13g2_slgcp_1``), ``bte_sync`` and ``bte_reset_sync``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Size (um)
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 4
+     - Beam banks L, R, U, D
+     - 784.48 x 118.78
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 1
+     - Reciprocal table
+     - 236.80 x 118.78
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - Angle state
+     - 784.48 x 64.36
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 2
+     - Capture A and B
+     - 596.48 x 118.78
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 2
+     - Working taps I and Q
+     - 596.48 x 118.78
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - Rounded taps
+     - 784.48 x 118.78
+
+The macros cover 0.828 mm2. Their clock-to-output is 5.0 to 5.4 ns at the slow corner, so every read data bit goes straight into a register at the macro's pins, and a read takes two cycles from request to usable data. The byte mask is tied high, since every write is a whole word, and A_DLY is tied high as the datasheet asks. The inputs need up to 0.85 ns of hold on the address and about 1.0 ns on the data at the slow corner, against about 0.4 ns of register clock-to-output. The SRAM clock pins are therefore clocked up to 0.4 ns ahead of their registers, within the skew limit, and delay cells fix what remains.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - capture
+     - shift
+   * - Core
+     - ``clk``
+     - 7.407 ns (135 MHz)
+     - 40 ns
+     - 40 ns
+   * - APB
+     - ``pclk``
+     - 20 ns, asynchronous to ``clk``
+     - 40 ns
+     - 40 ns
+
+The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0), ``capture`` (``test_mode`` = 1, ``scan_en`` = 0) and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1). Uncertainty is 0.22 ns for setup and 0.05 ns for hold in every mode, with 5% derates early and late on cells and nets.
+
+The only data crossing is the APB access path. The slave holds the access (address, data, strobes, direction) in ``pclk`` registers and toggles a request, which reaches ``clk`` through three synchronizer stages. The core domain serves the access, holds its response, and toggles an acknowledge, which returns through three stages. Each domain sees the other's reset through a plain two-stage synchronizer of its own clock and uses it as a synchronous clear of the handshake, so a reset of one side neither replays nor invents an access and never disturbs the running side between its clock edges.
+
+Port budgets are counted from the mean clock arrival at the registers, so insertion delay cancels, and only a port register's distance from the mean arrival counts against it. Port registers are therefore placed at their pins and on leaves near the mean arrival.
+
+Scan
+----
+
+Every flop is a scan flop (``sg13g2_sdfrbp_1``). There are eight chains: seven in the core domain, balanced within 5%, and one in the APB domain. No chain ends on the first stage of a synchronizer. Clock gates take ``scan_en`` on their test input. The scan ports stand in the RTL, with the outputs driven low, and the chains are stitched by location after global placement.
+
+Budgets
+-------
+
+A register-to-register stage at the slow corner has about 6.0 ns of logic after clock-to-output, scan mux setup, 0.22 ns of uncertainty and 5% derate. An SRAM read has about 1.4 ns left for wire and skew. Multipliers take two stages.
+
+Steering latency, from the last pilot beat at the port to ``steer_valid``, is planned at about 2 (pin register and framing) + 4 (correlator flush) + 8 (bank writes) + 16 (reads of two axes) + 8 (products and sums) + 8 (ratio) + 10 (loop) + 2 (output) = 58 cycles against 80.
+
+A retrain, from the last beat of the boresight block, is planned at about 8 (tap load) + 128 x 8 (passes) + 24 (delay and drain) + 8 (write-back) + 16 (tap bus) = 1,080 cycles against 2,100. The delayed update (two symbols) takes the loop latency out of the per-symbol period. The bound holds when boresight blocks of successive terminals are at least 1,100 cycles apart, which a frame of 32 terminals meets at 36,000 cycles or more. Meeting 2,100 cycles with dwell groups back to back (one boresight block every 320 cycles) would need about 13 complex taps a cycle. Closer blocks therefore queue in the capture slots, and their retrains finish late and are counted.
