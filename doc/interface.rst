@@ -118,6 +118,8 @@ A block is 64 beats (128 symbols, index n = 0 to 127) of one tag, the pair (``pi
 * A beat with another tag cuts the open block short and opens a new block as its beat 0. The cut block is discarded and ``CUT_COUNT`` counts it.
 * Clearing ``CTRL.ENABLE`` discards an open block without counting it.
 
+While ``CTRL.ENABLE`` is 0 no new block is taken, but work already queued (monopulse requests, retrains, steering commands and tap updates, ``TAP_RESEND`` requests included) is completed.
+
 Blocks with a reserved beam code are framed like the others and then discarded.
 
 Pilot pattern
@@ -215,7 +217,7 @@ With ``steer_ready`` high, ``steer_valid`` rises within 80 cycles of the last pi
 Capture and LMS training
 ------------------------
 
-Each boresight block is written, as it arrives, into one of eight capture slots: four in capture memory A and four in B. Slots are taken in the order 0 to 7 and around again; slot k is in memory A for even k and B for odd k, at addresses {k div 2, beat}. Word b holds the beat's ``pil_data`` unchanged. If the next slot in order is still in use, the block is dropped and ``DROP_COUNT`` counts it. A cut block frees its slot. A complete block waits for the trainer, which serves slots in order. A capture write always has the memory port; the trainer reads ahead so that it never waits for data.
+Each boresight block is written, as it arrives, into one of eight capture slots: four in capture memory A and four in B. Slots are taken in the order 0 to 7 and around again; slot k is in memory A for even k and B for odd k, at addresses {k div 2, beat}. Word b holds the beat's ``pil_data`` unchanged. If the next slot in order is still in use at the block's first beat, the block is dropped, and ``DROP_COUNT`` counts it when it completes (a dropped block that is then cut counts only as cut). A cut block frees its slot, and the next block takes the same slot. A slot is freed once the trainer has read its last word. A complete block waits for the trainer, which serves slots in order. A capture write always has the memory port. The trainer reads six words ahead, so a capture burst of up to 64 beats into the memory it replays never makes it wait. A longer burst into one memory (a block cut after many beats, followed at once by another boresight block in the same slot) holds the replay until the burst ends, and the results are unchanged.
 
 The trainer adapts 16 complex taps w[k], k = 0 to 15, of 24 bits per part (unit gain is 2^20), with the centre tap at C = 8. At the start of a retrain of terminal t, if bit t of ``TAP_VALID`` is 1 the taps are read from the working-tap memories (word {t, j} of memory I holds the I parts of taps 2j in ``[23:0]`` and 2j+1 in ``[47:24]``; memory Q likewise). Otherwise w[8] = 2^20 and all other parts are 0.
 
@@ -332,7 +334,7 @@ Registers reset to 0 on ``rst_n`` unless stated. Writes honour ``apb_pstrb`` per
    * - 0x0040
      - ``CUT_COUNT``
      - RW
-     - [15:0] blocks cut short. Counts up to 65535 and stays there. Any write clears it.
+     - [15:0] blocks cut short. Counts up to 65535 and stays there. Any write clears it, whatever its strobes.
    * - 0x0044
      - ``DROP_COUNT``
      - RW
@@ -347,7 +349,7 @@ A counter that counts in the same cycle as a write is cleared; the count is lost
 Memory windows
 --------------
 
-Memories are reached through windows of 32-bit registers. Word w of a 64-bit memory has its bits [31:0] at offset 8w and [63:32] at offset 8w+4. An APB access waits for the memory port, after every access of the engine itself, and takes the port for one cycle. Only the reciprocal table can be written.
+Memories are reached through windows of 32-bit registers. Word w of a 64-bit memory has its bits [31:0] at offset 8w and [63:32] at offset 8w+4. An APB access waits for the memory port, after every access of the engine itself, and takes the port for one cycle. Only the reciprocal table can be written. The angle-state window reads 0 for a terminal whose ``ANGLE_VALID`` bit is 0.
 
 .. list-table::
    :header-rows: 1
