@@ -1,5 +1,5 @@
 module bte #(
-  parameter int LAGS = 16
+  parameter int LAGS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
