@@ -3,7 +3,7 @@ Interface and behaviour
 
 The engine (top module ``bte``) takes the pilot blocks of up to 32 terminals, estimates a channel per beam, turns the four offset beams of each terminal into a steering command, and retrains the terminal's equalizer taps from its boresight block. This chapter defines everything that can be seen at the ports and registers. The reference model follows it bit for bit, and the testbench checks the design against the model.
 
-The number of correlator lags is the parameter ``LAGS`` (even, 12 to 16, built at 16). The equalizer always has 16 taps.
+The number of correlator lags is the parameter ``LAGS`` (even, 12 to 16, built at 12). The equalizer always has 16 taps.
 
 Clocks and resets
 -----------------
@@ -44,7 +44,7 @@ A reset of one domain acts on that domain only:
 * A core reset (``rst_n`` low) returns the engine to disabled. The enable register, pattern, gains, step size, counters, freshness flags, queues and the per-terminal valid bits are cleared. The pass-through outputs show ``soft_out_valid`` and ``soft_out_frame`` low, and no steering command or tap update is sent until software sets ``CTRL.ENABLE`` again. SRAM contents are not cleared; the valid bits make them unused until rewritten.
 * An APB reset (``presetn`` low) clears only the APB slave. Tracking and training go on.
 
-Each domain learns of the other domain's reset through a plain two-stage synchronizer of its own clock (not through a reset pin), and the handshake toggles cross through three stages. The other domain's reset therefore only ever clears handshake state synchronously, at a clock edge of the running domain, and it always takes effect no later than a toggle change that the same reset caused.
+Each reset must stay asserted for at least three periods of the slower clock. Each domain learns of the other domain's reset through a plain two-stage synchronizer of its own clock (not through a reset pin), and the handshake toggles cross through three stages. The other domain's reset therefore only ever clears handshake state synchronously, at a clock edge of the running domain, and it always takes effect no later than a toggle change that the same reset caused.
 
 APB accesses and resets meet as follows:
 
@@ -118,7 +118,7 @@ A block is 64 beats (128 symbols, index n = 0 to 127) of one tag, the pair (``pi
 * A beat with another tag cuts the open block short and opens a new block as its beat 0. The cut block is discarded and ``CUT_COUNT`` counts it.
 * Clearing ``CTRL.ENABLE`` discards an open block without counting it.
 
-While ``CTRL.ENABLE`` is 0 no new block is taken, but work already queued (monopulse requests, retrains, steering commands and tap updates, ``TAP_RESEND`` requests included) is completed.
+While ``CTRL.ENABLE`` is 0 no new block is taken. Monopulse requests and steering commands already made are completed and delivered, and a retrain in progress runs to its write-back. Tap updates, ``TAP_RESEND`` requests included, stay queued and are sent once ``CTRL.ENABLE`` is set again, so a finished retrain waits for its write-back until then.
 
 Blocks with a reserved beam code are framed like the others and then discarded.
 
