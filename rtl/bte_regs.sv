@@ -120,22 +120,42 @@ module bte_regs (
 
   assign byte_mask = {{8{access_strb[3]}}, {8{access_strb[2]}}, {8{access_strb[1]}}, {8{access_strb[0]}}};
 
-  // address decode
-  assign select_ctrl        = access_addr[15:2] == 14'h0000;
-  assign select_status      = access_addr[15:2] == 14'h0001;
-  assign select_gain        = access_addr[15:2] == 14'h0002;
-  assign select_step        = access_addr[15:2] == 14'h0003;
-  assign select_resend      = access_addr[15:2] == 14'h0004;
-  assign select_angle_valid = access_addr[15:2] == 14'h0005;
-  assign select_tap_valid   = access_addr[15:2] == 14'h0006;
-  assign select_pattern     = access_addr[15:5] == 11'h001;
-  assign select_cut         = access_addr[15:2] == 14'h0010;
-  assign select_drop        = access_addr[15:2] == 14'h0011;
-  assign select_late        = access_addr[15:2] == 14'h0012;
-  assign select_bank        = access_addr[15:12] == 4'h1 || access_addr[15:12] == 4'h2;
-  assign select_recip       = access_addr[15:10] == 6'b001100;
-  assign select_angle       = access_addr[15:9] == 7'b0011010;
-  assign select_tap         = access_addr[15:11] == 5'b00111;
+  // address decode, registered with the access so that the read multiplexer starts from flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_ctrl        <= 1'b0;
+      select_status      <= 1'b0;
+      select_gain        <= 1'b0;
+      select_step        <= 1'b0;
+      select_resend      <= 1'b0;
+      select_angle_valid <= 1'b0;
+      select_tap_valid   <= 1'b0;
+      select_pattern     <= 1'b0;
+      select_cut         <= 1'b0;
+      select_drop        <= 1'b0;
+      select_late        <= 1'b0;
+      select_bank        <= 1'b0;
+      select_recip       <= 1'b0;
+      select_angle       <= 1'b0;
+      select_tap         <= 1'b0;
+    end else if (req_valid) begin
+      select_ctrl        <= req_addr[15:2] == 14'h0000;
+      select_status      <= req_addr[15:2] == 14'h0001;
+      select_gain        <= req_addr[15:2] == 14'h0002;
+      select_step        <= req_addr[15:2] == 14'h0003;
+      select_resend      <= req_addr[15:2] == 14'h0004;
+      select_angle_valid <= req_addr[15:2] == 14'h0005;
+      select_tap_valid   <= req_addr[15:2] == 14'h0006;
+      select_pattern     <= req_addr[15:5] == 11'h001;
+      select_cut         <= req_addr[15:2] == 14'h0010;
+      select_drop        <= req_addr[15:2] == 14'h0011;
+      select_late        <= req_addr[15:2] == 14'h0012;
+      select_bank        <= req_addr[15:12] == 4'h1 || req_addr[15:12] == 4'h2;
+      select_recip       <= req_addr[15:10] == 6'b001100;
+      select_angle       <= req_addr[15:9] == 7'b0011010;
+      select_tap         <= req_addr[15:11] == 5'b00111;
+    end
+  end
 
   assign mapped = select_ctrl || select_status || select_gain || select_step || select_resend
                || select_angle_valid || select_tap_valid || select_pattern || select_cut
