@@ -44,7 +44,9 @@
       "+test=apb_access",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=start_state"
+      "+test=start_state",
+      "+test=full_scale",
+      "+test=timing_edges"
     ]
   },
   "spec": "doc/interface.rst",

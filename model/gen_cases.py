@@ -7,8 +7,8 @@ import numpy
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bte_model import (  # noqa: E402
-    ANGLE_VALID, ANGLE_WINDOW, BANK_WINDOW, BLOCK_BEATS, BORESIGHT, CTRL, CUT_COUNT, DOWN, DROP_COUNT,
-    LATE_COUNT, LEFT, LMS_STEP, LOOP_GAIN, OFFSET_BEAMS, PATTERN, RECIP_WINDOW, RETRAIN_BOUND, RIGHT,
+    ANGLE_VALID, ANGLE_WINDOW, BANK_WINDOW, BLOCK_BEATS, BORESIGHT, CENTRE, CTRL, CUT_COUNT, DOWN, DROP_COUNT,
+    LAGS, LATE_COUNT, LEFT, LMS_STEP, LOOP_GAIN, OFFSET_BEAMS, PATTERN, RECIP_WINDOW, RETRAIN_BOUND, RIGHT,
     STATUS, TAP_RESEND, TAP_VALID, TAP_WINDOW, TERMINALS, UP, Engine, command_of, elapsed, pack_beat,
     pilot_symbols, reciprocal_table, retrain, rounded_taps, signed, tap_beat, unit_taps,
 )
@@ -77,6 +77,24 @@ class Scene:
 
 def beats_of(samples):
     return [pack_beat(samples[2 * beat], samples[2 * beat + 1]) for beat in range(BLOCK_BEATS)]
+
+
+def full_range(random):
+    return [tuple(int(value) for value in random.integers(-2048, 2048, 2)) for _ in range(128)]
+
+
+def shaped(pilot, components, noise=0, random=None):
+    samples = []
+    for n in range(len(pilot)):
+        value = 0j
+        for scale, lag in components:
+            if n >= lag:
+                value += scale * complex(*pilot[n - lag])
+        if noise:
+            value += complex(*random.integers(-noise, noise + 1, 2))
+        samples.append((int(min(2047, max(-2048, round(value.real)))),
+                        int(min(2047, max(-2048, round(value.imag))))))
+    return samples
 
 
 # case script and expectations
@@ -872,8 +890,148 @@ def start_state():
     return case
 
 
+# from unit taps with MU_SHIFT 0, the first update sets one tap so that its product with the probe
+# symbol in pass 3 lies exactly on the rounding half of rn(., 20), or one below it
+
+def rounding_probe(pilot, tap, probe, imaginary, residue):
+    samples = [(0, 0)] * len(pilot)
+    value = residue * (probe[0] + probe[1])
+    scale = 1023 if value > 0 else -1023
+    rest = value - 512 * scale
+    sign = (rest > 0) - (rest < 0)
+    if imaginary:
+        error = (abs(rest), 512)
+        update = (scale, -sign)
+    else:
+        error = (512, abs(rest))
+        update = (scale, sign)
+    samples[0] = (1024 * pilot[0][0] - error[0], 1024 * pilot[0][1] - error[1])
+    samples[CENTRE - tap] = update
+    samples[CENTRE + 3 - tap] = probe
+    return samples
+
+
+def full_scale():
+    case = Case("full_scale", 1212)
+    case.init(gains=0xFFFFFFFF, step=0)
+    pilot = pilot_symbols(case.scene.pattern)
+    random = numpy.random.default_rng(12)
+    half = 1 << 19
+    probes = [(1, (1, 0), False, half - 1), (3, (-1, 0), False, half - 1), (5, (1, 0), True, half - 1),
+              (7, (0, 1), False, half - 1), (2, (0, -1), True, half - 1), (4, (1, 0), False, half),
+              (6, (0, 1), True, half), (0, (-1, 0), False, half), (1, (0, -1), False, half - 1),
+              (5, (-1, 0), True, half - 1), (2, (-1, 0), False, half - 1), (7, (0, -1), True, half - 1)]
+
+    def read_states(terms):
+        for term in terms:
+            for offset in range(4):
+                case.read(ANGLE_WINDOW + term * 16 + 4 * offset)
+
+    def small(limit):
+        scale = complex(*random.integers(-limit, limit + 1, 2))
+        components = [(scale, 0)]
+        if random.integers(0, 2):
+            components.append((complex(*random.integers(-limit, limit + 1, 2)), int(random.integers(1, LAGS))))
+        return components
+
+    # small bank values, so that every rounding shows in the ratio
+    for limit in (3, 40):
+        for term in range(24):
+            if term == 0 and limit == 3:
+                shapes = {beam: [] for beam in OFFSET_BEAMS}
+            else:
+                shapes = {beam: small(limit) for beam in OFFSET_BEAMS}
+            for beam in OFFSET_BEAMS:
+                case.send(term, beam, beats_of(shaped(pilot, shapes[beam], int(random.integers(0, 2)), random)))
+            case.idle(20)
+            if term % 4 == 3:
+                tap, probe, imaginary, residue = probes.pop(0)
+                samples = rounding_probe(pilot, tap, probe, imaginary, residue)
+                case.send(TERMINALS - 1 - len(probes), BORESIGHT, beats_of(samples))
+        case.wait()
+        read_states(range(24))
+
+    # full-scale bank values of both signs, sums beyond 16 bits
+    case.write(LMS_STEP, 3)
+    case.write(LOOP_GAIN, 0x0001FFFF)
+    pairs = [(-2048, -2048), (-2048, -1250), (-1700, -1500), (2047, 2047), (2047, 1300), (1600, 1500),
+             (2047, -2048), (-2048, 2047), (2047, 0), (0, -2048), (1500, -1400), (-900, 1000), (2047, 2),
+             (-3, -2048), (-2048, 5), (1100, 1100)]
+    for term, (first, second) in enumerate(pairs):
+        lag = term % LAGS
+        turned = pairs[(term + 5) % len(pairs)]
+        shapes = {LEFT: [(first, lag)], RIGHT: [(second, lag)],
+                  UP: [(1j * turned[0], lag)], DOWN: [(1j * turned[1], lag)]}
+        for beam in OFFSET_BEAMS:
+            case.send(term, beam, beats_of(shaped(pilot, shapes[beam], 2 * (term % 2), random)))
+        case.idle(20)
+        if term % 4 == 3:
+            case.send(16 + term // 4, BORESIGHT, beats_of(full_range(random)))
+    case.wait()
+    read_states(range(len(pairs)))
+
+    # full-range random symbols and pilot echoes at two lags
+    case.write(LMS_STEP, 9)
+    case.write(LOOP_GAIN, 0x80007FFF)
+    for term in range(16):
+        for beam in OFFSET_BEAMS:
+            if term % 2:
+                samples = full_range(random)
+            else:
+                echoes = [(complex(*random.integers(-1024, 1024, 2)), int(random.integers(0, LAGS))) for _ in range(2)]
+                samples = shaped(pilot, echoes)
+            case.send(term, beam, beats_of(samples))
+        case.idle(20)
+        if term % 4 == 3:
+            case.send(16 + term // 4, BORESIGHT, beats_of(full_range(random)))
+    case.wait()
+    read_states(range(16))
+    case.read(TAP_VALID)
+    case.check_late()
+    return case
+
+
+def timing_edges():
+    case = Case("timing_edges", 1313)
+    case.init()
+
+    # an idle trainer finishes a retrain 1,082 cycles after its block and then takes one every 1,059
+    # cycles, so after two blocks back to back each gap of 1,058 cycles adds one cycle of latency
+    isolated = 1082
+    service = 1059
+    backlog = isolated + service - BLOCK_BEATS
+    gaps = [BLOCK_BEATS, BLOCK_BEATS, backlog + service - (RETRAIN_BOUND - 6)] + [service - 1] * 12
+    for index, gap in enumerate(gaps):
+        term = index % 8
+        beats = case.block(term, BORESIGHT)
+        case.idle(gap - BLOCK_BEATS)
+        case.send(term, BORESIGHT, beats)
+    case.wait()
+    case.check_late()
+
+    # one of these offsets brings a new error in the cycle in which a stalled queue frees the place
+    # that a pending terminal waits for, because they cover the 80-cycle steering bound
+    start = len(case.commands)
+    for first_offset in range(0, 81, 27):
+        case.ready(0)
+        for term in (29, 30, 0):
+            case.group(term, boresight=False)
+            case.idle(100)
+        for offset, term in enumerate(range(1, 28)):
+            case.group(term, boresight=False)
+            case.idle(first_offset + offset)
+            case.ready(2)
+        case.ready(1)
+        case.wait()
+    for entry in case.commands[start:]:
+        entry["flags"] |= LOOSE
+    case.read(ANGLE_VALID)
+    case.check_late()
+    return case
+
+
 RUNS = [workload, burst, lost_dwell, cut_block, steer_stall, tap_resend, apb_access, core_reset, apb_reset,
-        start_state]
+        start_state, full_scale, timing_edges]
 
 
 def main():
