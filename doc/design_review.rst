@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Dwell groups arrive back to back, one boresight block every 320 cycles. Retrains of about 1,080 cycles queue, the third terminal finishes 2,600 cycles after its capture, and blocks are dropped from the tenth on. The requirements give no frame spacing.
      - serious
      - The specification states the frame condition (boresight blocks at least 1,100 cycles apart), keeps eight capture slots for bursts, and counts late retrains and drops. Meeting 2,100 cycles at one block every 320 cycles would need about 13 complex taps a cycle, far beyond the planned size, so it is not taken. The spacing is an open question to the block owner.
-     - bench ``workload`` (retrain_cycles), bench ``burst`` (late and drop counts)
+     - bench ``workload`` (retrain_cycles), ``burst`` (late and drop counts), ``timing_edges`` (late count at the 2,100-cycle boundary)
    * - R2
      - The ECO tap budget of 4.07 ns leaves 3.1 ns, which a 2.6 ns clock latency at the tap registers would use up.
      - dismissed in part
@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The plan does not say what happens to a third command while the beamformer holds ``steer_ready`` low with two commands queued. Waiting would back up the monopulse and lose later steps without a count.
      - moderate
      - The loop always finishes its update. A terminal whose command finds the queue full is marked pending, and its latest stored angles are sent once there is room.
-     - bench ``steer_stall``
+     - bench ``steer_stall``, ``timing_edges`` (a new error on the cycle the queue frees)
    * - S3
      - Terminal 5 loses its L and boresight blocks in frame n. R, U and D stay set, and L of frame n+1 completes a set that mixes two frames. Disabling the engine mid-group leaves the same stale flags.
      - serious

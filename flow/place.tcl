@@ -1,0 +1,186 @@
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(BTE_BUILD)/3_pdn.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(BTE_BUILD)/reports
+file mkdir $reports
+
+# constraints
+# A name in the SDC that matches nothing fails the stage.
+set sdc_misses {}
+proc sta::sta_warn {id message} {
+  if {[string match "*not found*" $message]} {
+    lappend ::sdc_misses "STA-$id $message"
+  }
+  utl::warn STA $id $message
+}
+read_sdc $::env(FUNC_SDC)
+if {[llength $sdc_misses] > 0} {
+  error "place: the constraints name objects that do not exist:\n[join $sdc_misses \n]"
+}
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Repair keeps every flop the scan flop that the chains are stitched from.
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_*
+  sg13g2_sdfbbp_1}]
+
+# global placement
+# Routability-driven placement took 15 of its 19 minutes here and is left to the routing stages, which see congestion
+# from the real router.
+set start [clock seconds]
+global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
+set global_seconds [expr {[clock seconds] - $start}]
+
+# scan chains by location
+source flow/scan_stitch.tcl
+
+# electrical repair and legal placement
+estimate_parasitics -placement
+repair_design
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+detailed_placement
+global_connect
+set place_seconds [expr {[clock seconds] - $start}]
+check_placement -verbose -report_file_name $reports/4_place_check.rpt
+estimate_parasitics -placement
+
+# utilization
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "utilization: cells %.0f um2, macros %.0f um2, core %.0f um2, %.1f%%" \
+  $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+# density of each channel, by the bands that the floorplan recorded
+foreach channel {tracking spine corridor training} {
+  lassign [[odb::dbStringProperty_find $block "channel_$channel"] getValue] x0 y0 x1 y1
+  set free 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dx [expr {min($x1, [$box xMax] / double($dbu)) - max($x0, [$box xMin] / double($dbu))}]
+    set dy [expr {min($y1, [$box yMax] / double($dbu)) - max($y0, [$box yMin] / double($dbu))}]
+    if {$dx > 0 && $dy > 0} {
+      set free [expr {$free + $dx * $dy}]
+    }
+  }
+  if {$channel eq "spine"} {
+    lassign [[odb::dbStringProperty_find $block channel_corridor] getValue] cx0 cy0 cx1 cy1
+    set free [expr {$free - ($cx1 - $cx0) * ($cy1 - $cy0)}]
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {($x + [$master getWidth] / 2) / double($dbu)}]
+    set y [expr {($y + [$master getHeight] / 2) / double($dbu)}]
+    if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+      continue
+    }
+    if {$channel eq "spine" && $x >= $cx0 && $x < $cx1 && $y >= $cy0 && $y < $cy1} {
+      continue
+    }
+    set used [expr {$used + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  puts [format "density: %-8s %9.0f of %9.0f um2, %5.1f%%" $channel $used $free [expr {100 * $used / max($free, 1.0)}]]
+}
+
+# timing at the slow corner
+report_checks -scenes slow -path_delay max -group_path_count 20 -format full -fields {slew capacitance fanout} \
+  > $reports/4_place_setup.rpt
+report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary
+set slow [sta::find_scene slow]
+puts [format "timing: slow corner wns %.3f ns, tns %.3f ns" \
+  [expr {min(0.0, [sta::worst_slack_scene $slow max]) * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [format "runtime: global placement %d s, placement with repair %d s" $global_seconds $place_seconds]
+
+write_db $::env(BTE_BUILD)/4_place.odb
+
+# picture
+# openroad writes full colour, which klayout then reduces to an 8-bit palette to keep the file small
+set picture $::env(BTE_BUILD)/4_place.png
+save_image -width 800 -display_option {Rows/* false} -display_option {Tracks/* false} -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option {Layers/TopMetal1 false} $picture.full.png
+set converter [open $picture.py w]
+puts $converter "import pya"
+puts $converter "image = pya.QImage('$picture.full.png')"
+puts $converter "image.convertToFormat(pya.QImage.Format_Indexed8, pya.Qt.ThresholdDither).save('$picture', 'PNG', 0)"
+close $converter
+exec klayout -b -r $picture.py
+file delete $picture.full.png $picture.py
+
+# stage checks
+set failures {}
+check_setup -verbose -unconstrained_endpoints > $reports/4_place_unconstrained.rpt
+set report [open $reports/4_place_unconstrained.rpt]
+set unconstrained [read $report]
+close $report
+if {[string trim $unconstrained] ne ""} {
+  lappend failures "unconstrained endpoints, listed in 4_place_unconstrained.rpt"
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {![$inst isFixed]} {
+    lappend failures "macro [$inst getName] is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro [$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend failures "macro [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+      && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend failures "macro [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} && ($net eq "NULL" || [$net getName] ni {VDD VSS})} {
+      lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on VDD or VSS"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "power grid of $net: $message"
+  }
+}
+if {[llength $failures] > 0} {
+  file rename -force $::env(BTE_BUILD)/4_place.odb $::env(BTE_BUILD)/4_place_failed.odb
+  error "place: [llength $failures] failures\n[join [lsort -unique $failures] \n]"
+}

@@ -1,0 +1,58 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner with ideal clocks and placement parasitics, 5% derates and 0.22 ns uncertainty, from the stage's own report. Overflow and DRC are blank until routing. Area is standard cells (scan flops and repair buffers included) plus macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - synthesis, LAGS 16
+     - eaf1b06
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 64,654 cells, 0.945 mm2
+     - synthesis_size.rst
+   * - synthesis, LAGS 12
+     - be2032d
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 62,094 cells, 0.909 mm2
+     - synthesis_size.rst
+   * - first placement
+     - 0a80565
+     - detailed placement
+     - -0.389
+     - -3.641
+     - not timed
+     - 
+     - 
+     - 49.4%
+     - place_first.rst
+   * - decode registered
+     - 65d2147
+     - detailed placement
+     - 0.000
+     - 0.000
+     - not timed
+     - 
+     - 
+     - 49.4%
+     - place_first.rst
