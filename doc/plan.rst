@@ -135,3 +135,57 @@ A register-to-register stage at the slow corner has about 6.0 ns of logic after 
 Steering latency, from the last pilot beat at the port to ``steer_valid``, is planned at about 2 (pin register and framing) + 4 (correlator flush) + 8 (bank writes) + 16 (reads of two axes) + 8 (products and sums) + 8 (ratio) + 10 (loop) + 2 (output) = 58 cycles against 80.
 
 A retrain, from the last beat of the boresight block, is planned at about 8 (tap load) + 128 x 8 (passes) + 24 (delay and drain) + 8 (write-back) + 16 (tap bus) = 1,080 cycles against 2,100. The delayed update (two symbols) takes the loop latency out of the per-symbol period. The bound holds when boresight blocks of successive terminals are at least 1,100 cycles apart, which a frame of 32 terminals meets at 36,000 cycles or more. Meeting 2,100 cycles with dwell groups back to back (one boresight block every 320 cycles) would need about 13 complex taps a cycle. Closer blocks therefore queue in the capture slots, and their retrains finish late and are counted.
+
+Floorplan
+---------
+
+The data flow runs from north to south. Pilots enter at the north edge, tracking works between the beam banks, and training works between its memories in the south. The pass-through crosses from west to east in a corridor of its own. Macro rows alternate with logic channels, and every macro's pin edge faces a channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, north to south
+     - Contents
+     - Pins face
+   * - N1, at the north edge
+     - Bank L (west), bank R (east); the pilot and steering pins lie in the gap between them
+     - south
+   * - Tracking channel
+     - Pilot input, correlator, bank read registers, monopulse unit
+     - 
+   * - N2
+     - Bank U (west), reciprocal table, bank D (east)
+     - north
+   * - Spine
+     - Angle-state macro under bank U, rounded-tap macro under bank D and set back from the east edge, both pins south; angle loop, registers, capture path, tap sender; the pass-through corridor in its lower half
+     - south
+   * - S2
+     - Capture A (west) and B (east)
+     - south
+   * - Training channel
+     - LMS trainer
+     - 
+   * - S1, at the south edge
+     - Working taps I (west) and Q (east); the APB, clock, reset, test and tap pins lie in the gap between them
+     - north
+
+The core is sized from the synthesized cell area. Standard cells take 1.034 mm2 after scan replacement and the macros 0.828 mm2. The tree, hold repair and timing repair are expected to add 15 to 20% of the cell area, so the floorplan is drawn at 48% to land the final layout at 52% (cells without fill and decap, plus macros, over the core). A 3:2 outline at 48% gives a die of 2438.88 x 1625.40 um and a core of 2418.72 x 1602.72 um. The outline is fixed at RTL freeze from the first routed pass.
+
+The 1,009 um of height between macro rows is shared by the channels in proportion to the cell area of the units that each holds: tracking 318 um, spine 340 um (of which the corridor takes 102 um) and training 352 um. Each channel then holds about 40% of its free area at placement (``runs/place_first.rst``), where the plan before sizing had the tracking channel near 90%. Macro halos are 20 um.
+
+The pass-through pins stand at the corridor's height, below mid-height, in the same order on the west and east edges, and alternate between Metal3 and Metal5 so that 194 pins take about 95 um of each edge. The corridor carries a soft placement blockage over its whole width, except at the two register stages next to the pins. The north half of the east edge is left free for the tap pins of the ECO revision, beside the set-back rounded-tap macro.
+
+Power grid
+----------
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's supply pins (VDD and VSS). Over each SRAM, a macro grid of Metal5 straps crosses the macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!). TopMetal2 is left to the chip. Signals route on Metal1 to Metal5. Static IR drop must stay within 3% of the supply on each rail, fed at the TopMetal1 pins.
+
+Clock tree
+----------
+
+Each clock has one tree from its pin at the south edge. Insertion delay is at most 3.0 ns and skew at most 0.6 ns over all registers and macro clock pins, in both revisions. Leaf fanout stays within the library's limit of 8. The SRAM clock pins are clocked up to 0.4 ns ahead of the registers around them to give hold margin on the SRAM inputs and setup margin on the read path.
+
+Interface ECO
+-------------
+
+The late change moves the 48 tap pins from the south edge to the north half of the east edge and tightens the pilot and tap budgets to 3.85 and 4.07 ns. It is made by ECO on the routed database of the base revision, with the clock tree, macros, west and north pins and the pass-through pin order unchanged, and at most 4% of standard cells added or moved. The tap sender and its output registers sit at the spine's east end, within about 600 um of both tap pin sites.
