@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$label eq ""} {
-    dict set unlabelled $inst $area
+    dict set unlabelled $inst 1
   } else {
     set channel_of($inst) $label
     lappend frontier $inst
@@ -192,7 +192,7 @@ if {$macro_count != [array size macro]} {
 # Each channel gets the height that gives every channel the same cell density. A channel loses a halo strip to the macro
 # row on each side, and the spine also holds its two macros and the pass-through corridor.
 set halo 20.0
-set corridor_pins [expr {[llength [get_ports soft_in_*]]}]
+set corridor_pins [llength [get_ports soft_in_*]]
 set pin_pitch 0.42
 set corridor_height [expr {ceil(max(100.0, $corridor_pins * $pin_pitch + 20.0) / $row_height) * $row_height}]
 set macro_row_height $macro_height(bank_l)
@@ -313,17 +313,18 @@ set north_gap [list [expr {$core_x0 + $macro_width(bank_l) + $halo}] [expr {$cor
 set south_gap [list [expr {$core_x0 + $macro_width(taps_i) + $halo}] [expr {$core_x1 - $macro_width(taps_q) - $halo}]]
 set tap_pins [get_ports tap_*]
 set tap_west [expr {[lindex $south_gap 1] - 0.84 * 3 * [llength $tap_pins]}]
+set control bottom:[lindex $south_gap 0]-[expr {$tap_west - 20}]
 set pin_regions [list \
-  pil_*       top:[lindex $north_gap 0]-[lindex $north_gap 1] \
-  steer_*     top:[lindex $north_gap 0]-[lindex $north_gap 1] \
-  tap_*       bottom:$tap_west-[lindex $south_gap 1] \
-  apb_*       bottom:[lindex $south_gap 0]-[expr {$tap_west - 20}] \
-  clk         bottom:[lindex $south_gap 0]-[expr {$tap_west - 20}] \
-  pclk        bottom:[lindex $south_gap 0]-[expr {$tap_west - 20}] \
-  rst_n       bottom:[lindex $south_gap 0]-[expr {$tap_west - 20}] \
-  presetn     bottom:[lindex $south_gap 0]-[expr {$tap_west - 20}] \
-  test_mode   bottom:[lindex $south_gap 0]-[expr {$tap_west - 20}] \
-  scan_*      bottom:[lindex $south_gap 0]-[expr {$tap_west - 20}]]
+  pil_*     top:[lindex $north_gap 0]-[lindex $north_gap 1] \
+  steer_*   top:[lindex $north_gap 0]-[lindex $north_gap 1] \
+  tap_*     bottom:$tap_west-[lindex $south_gap 1] \
+  apb_*     $control \
+  clk       $control \
+  pclk      $control \
+  rst_n     $control \
+  presetn   $control \
+  test_mode $control \
+  scan_*    $control]
 foreach {pattern region} $pin_regions {
   set_io_pin_constraint -pin_names [get_ports $pattern] -region $region
 }

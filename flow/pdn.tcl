@@ -1,6 +1,5 @@
 read_db $::env(BTE_BUILD)/2_floorplan.odb
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # supply pins of cells and macros
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -12,14 +11,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# The rails join TopMetal1 directly. Metal5 straps over the logic cut the rails within about 8 um of each strap off from
-# TopMetal1 (PDN-0178), so Metal5 carries supply only over the macros, where no rails run, and stays free for the
-# pass-through pins and wires elsewhere.
-# Drop along a Metal1 rail fed from both ends is J h R p^2 / 8. At 40 mW/mm2 (J h = 0.25 uA/um on a rail serving 7.56 um)
-# and 0.31 ohm/um it stays under 1 mV up to p = 300 um, so the rails never set the pitch. The TopMetal1 pitch of 75.6 um
-# (20 row pairs) gives the narrowest macro three crossings and keeps the via stacks under the straps to 3% of the
-# Metal2 and Metal4 tracks.
-set top_pitch 75.6
+# The rails join TopMetal1 directly. Metal5 straps over the logic left the rails within about 8 um of each strap without
+# a via stack to TopMetal1 (PDN-0178), so Metal5 carries supply over the macros only and stays free for the pass-through
+# pins and wires elsewhere.
+# The drop on a rail grows with the square of the strap pitch and peaks where a row starts at a macro halo. With every
+# net at the default activity (about 300 mW at the slow corner) one placement dropped 3.2% at a pitch of 75.6 um, 2.7%
+# at 50.4 um and 1.4% at 37.8 um (ten row pairs), which is taken for its margin under the 3% limit.
+set top_pitch 37.8
 set top_width 2.2
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1

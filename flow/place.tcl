@@ -112,8 +112,8 @@ report_checks -scenes slow -path_delay max -group_path_count 20 -format full -fi
   > $reports/4_place_setup.rpt
 report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary
 set slow [sta::find_scene slow]
-puts [format "timing: slow corner wns %.3f ns, tns %.3f ns" \
-  [expr {min(0.0, [sta::worst_slack_scene $slow max]) * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}]]
+puts [format "timing: slow corner worst slack %.3f ns, tns %.3f ns" \
+  [expr {[sta::worst_slack_scene $slow max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts [format "runtime: global placement %d s, placement with repair %d s" $global_seconds $place_seconds]
 

@@ -149,7 +149,7 @@ set code [catch {
 
   # keep-outs: halos free of cells, the corridor softly blocked outside its register stages
   set tracking [list $y1(bank_u) $y0(bank_l)]
-  set spine [list $y1(capture_a) [expr {min($y0(bank_u), $y0(angle_state), $y0(rounded))}]]
+  set spine [list $y1(capture_a) $y0(bank_u)]
   set training [list $y1(taps_i) $y0(capture_a)]
   set corridor {}
   foreach blockage [$block getBlockages] {
@@ -182,7 +182,8 @@ set code [catch {
   set cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match sg13g2_fill_* [$master getName]] \
+      || [string match sg13g2_decap_* [$master getName]]} {
       continue
     }
     incr cells
