@@ -178,7 +178,9 @@ The pass-through pins stand at the corridor's height, below mid-height, in the s
 Power grid
 ----------
 
-The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's supply pins (VDD and VSS). Over each SRAM, a macro grid of Metal5 straps crosses the macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!). TopMetal2 is left to the chip. Signals route on Metal1 to Metal5. Static IR drop must stay within 3% of the supply on each rail, fed at the TopMetal1 pins.
+The grid has Metal1 rails and vertical TopMetal1 straps, 2.2 um wide at a pitch of 37.8 um, which are the block's supply pins (VDD and VSS). The rails join TopMetal1 directly through via stacks. Over each SRAM, a macro grid of Metal5 straps at a 10 um pitch crosses the macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and joins TopMetal1. Metal5 carries no supply over the logic, because straps there left the rails within about 8 um of each strap without a via stack to TopMetal1 (PDN-0178), and it stays free for signals elsewhere. TopMetal2 is left to the chip. Signals route on Metal1 to Metal5.
+
+Static IR drop must stay within 3% of the supply on each rail, fed at the TopMetal1 pins. The drop on a rail grows with the square of the strap pitch and peaks where a row starts at a macro halo. At the default activity of every net (about 300 mW at the slow corner, an estimate) one placement dropped 3.2% at a pitch of 75.6 um, 2.7% at 50.4 um and 1.4% at 37.8 um, which is taken for its margin.
 
 Clock tree
 ----------

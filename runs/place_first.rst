@@ -42,3 +42,8 @@ The path started at the held access address, decoded it (about 3 ns of two-input
      - 
 
 Not yet clean: the ``scan_en`` net reaches its 7,500 scan-enable pins unbuffered (a slew of about 200 ns at the slow corner), because repair leaves the net alone under the func case analysis. Shift-mode timing is not reported at this stage. Hold is not judged before the clock tree. The placer's earlier routability-driven mode took 15 of its 19 minutes and was turned off; congestion is left to global routing, which has not been run.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` passes on the placed database of each run above. To see it fail, bank R was moved 100 um west in a copy of the placed database (odb ``setLocation``) and the check was run on it with ``CHECK_ODB`` pointing at the copy. It exited 1 with 362 failures, among them ``macro bank_r: not at the east edge of the core`` and 361 cells inside the moved macro's halo. A missing database also exits 1 (``cannot read``).
