@@ -42,8 +42,16 @@ set global_seconds [expr {[clock seconds] - $start}]
 source flow/scan_stitch.tcl
 
 # electrical repair and legal placement
+# One tie cell drives every A_BM pin and every reset pin of the flops without a reset, so each load gets its own.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
 estimate_parasitics -placement
+
+# The func case analysis holds scan_en and test_mode constant, and repair leaves a constant net alone, so it is lifted
+# around repair to buffer the 7,600 scan-enable loads for shift mode.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -56,3 +56,23 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 
      - 49.4%
      - place_first.rst
+   * - strap pitch 37.8 um
+     - b36a0d5
+     - detailed placement
+     - +0.287
+     - 0.000
+     - not timed
+     - 
+     - 
+     - 49.4%
+     - place_repair.rst
+   * - ties split, scan_en buffered
+     - see place_repair.rst
+     - detailed placement
+     - +0.287
+     - 0.000
+     - not timed
+     - 
+     - 
+     - 51.0%
+     - place_repair.rst

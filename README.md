@@ -4,7 +4,7 @@
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture is the placed database of the run in `runs/place_first.rst` (commit given there). Macros are green; the hatched band is the pass-through corridor.
+The picture is the placed database of the run in `runs/place_repair.rst`, from the commit that adds that record. Macros are green; the hatched band is the pass-through corridor.
 
 ## Targets and results
 
@@ -12,28 +12,32 @@ Figures are from the runs named in the last column. Placement figures come from 
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.407 ns | placed WNS see `runs/runs.rst` | placement |
+| Core clock, slow corner (1.08 V, 125 C) | 7.407 ns | WNS +0.287 ns at placement, ideal clocks (estimate) | `runs/place_repair.rst` |
 | Pilot symbols a cycle | 2.0 | 2.0 | bench `workload` |
 | Steering latency | 80 cycles | 48 cycles | bench `workload` |
 | Retrain latency (frame condition met) | 2,100 cycles | 1,082 cycles | bench `workload` |
 | Pass-through latency | exactly 2 cycles | 2 | bench `workload` |
 | Standard cells | about 32,000 (estimate) | 62,094 at synthesis | `runs/synthesis_size.rst` |
-| Utilization (final layout) | 52% | not routed yet | |
-| Aspect ratio | 3:2 | 3:2 | floorplan |
+| Utilization (final layout) | 52% | 51.0% after placement, not routed yet | `runs/place_repair.rst` |
+| Aspect ratio | 3:2 | 2437.92 x 1625.40 um die (1.500:1) | floorplan |
 | Clock insertion delay and skew | 3.0 ns and 0.6 ns | no clock tree yet | |
-| Static IR drop | 3% per rail | not analysed yet | |
+| Static IR drop | 3% per rail | not signed off; default-activity estimate 3.57% VDD at one spot | `runs/place_repair.rst` |
 | Setup and hold, all modes and corners | met | not signed off | |
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the reference model, the full RTL at full size, and the self-checking bench, whose runs pass on the RTL under `signoff run signoff/bte.toml --only lock,design,bench`. Coverage passes its bars. Synthesis, scan replacement, floorplan, power grid and global and detailed placement run at full size.
+Closed: the specification (`doc/interface.rst`), the reference model, the full RTL at full size, and the self-checking bench, whose runs pass on the RTL under `signoff run signoff/bte.toml --only lock,design,bench`. Coverage and mutants (30 of 30, and 18 of 20 in control logic) pass their bars. Synthesis, scan replacement, floorplan, power grid and global and detailed placement run at full size.
 
-Open, each listed in `signoff/pending`:
+Open (the sign-off checks among them are listed in `signoff/pending`):
 
-- Mutants: see `signoff/pending` for the current score.
-- Everything after placement: clock tree, routing, GDS, the full sign-off run in every mode, the hand-off views and the interface ECO revision. The design is not signed off.
+- Everything after placement: clock tree, routing, GDS, the full sign-off run in every mode, the project's own scripts (scan shift simulation, four-state simulation, insertion delay and skew, pin order), RTL freeze, the hand-off views and the interface ECO revision. The design is not signed off. The design is one level, so flat timing across levels does not arise.
 - Size: the design is about twice the planned 32,000 cells (`runs/synthesis_size.rst`).
 - Frame spacing: the 2,100-cycle retrain bound holds only when boresight blocks are at least 1,100 cycles apart. The requirements give no frame spacing, and this stays an open question to the block owner.
+- Power grid: Metal5 carries supply over the SRAMs only (see the plan), and the IR figure is an estimate until the sign-off IR check runs.
+
+Known weaknesses of the bench: the capture burst is swept over the trainer's 16 word phases by varied spacing, so full phase coverage is probable but not shown at the top level; merged `TAP_RESEND` requests are seldom forced; rate saturation in the angle loop is not reached; `STATUS` is only partly checked; clearing `CTRL.ENABLE` with work in flight is not exercised. Icarus cannot compile `bte_lms` (a non-constant index), so the four-state simulation is not yet possible.
+
+The CI sequence was last run in a fresh clone of commit e9b5ac2 and ended `ci: 4 passed, 0 failed` in about 22 minutes.
 
 ## Layout of the repository
 
