@@ -6,7 +6,7 @@ The beam-tracking and equalizer-training engine (top module ``bte``) tracks up t
 Data flow
 ---------
 
-Pilot blocks enter at the north edge. The pilot input frames them into blocks of 64 beats, and the correlator turns each offset block into a 16-lag channel estimate that it writes to the beam bank of its beam. When a terminal's four offset estimates are complete, the monopulse unit reads the left and right banks, then the up and down banks, and forms the azimuth and elevation errors through the reciprocal table. The angle loop updates the terminal's angle and rate and issues a steering command at the north edge.
+Pilot blocks enter at the north edge. The pilot input frames them into blocks of 64 beats, and the correlator turns each offset block into a channel estimate of ``LAGS`` lags (12 as built) that it writes to the beam bank of its beam. When a terminal's four offset estimates are complete, the monopulse unit reads the left and right banks, then the up and down banks, and forms the azimuth and elevation errors through the reciprocal table. The angle loop updates the terminal's angle and rate and issues a steering command at the north edge.
 
 Each boresight block is captured into one of eight slots of the two capture memories. The LMS trainer replays it against the terminal's working taps, writes the new taps back, and the tap sender sends the rounded taps on the tap update bus at the south edge.
 
