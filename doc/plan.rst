@@ -29,7 +29,7 @@ Units
      - Pin registers, block framing, pattern signs for each beat
    * - Correlator
      - ``bte_correlator``
-     - ``LAGS`` complex accumulators fed two symbols a cycle, hold bank, bank writer
+     - ``LAGS`` complex accumulators fed two symbols a cycle, bank writer. Each lag pair keeps its sums until its first beat of the next block, which replaces a separate hold bank (about 500 flops at 12 lags)
    * - Beam banks
      - ``bte_beam_banks``
      - Four 256x64 banks, read registers, arbitration
