@@ -28,5 +28,8 @@ floorplan-check: place
 ci:
 	scripts/ci.sh
 
+signoff:
+	scripts/signoff.sh
+
 clean:
 	rm -rf $(BUILD)/bte $(BUILD)/signoff

@@ -75,3 +75,51 @@ $(STAMP)/place: $(BTE)/3_pdn.odb FORCE
 
 $(BTE)/4_place.odb: $(STAMP)/place
 	$(OPENROAD) -log $(BTE)/logs/4_place.log flow/place.tcl
+
+.PHONY: cts repair global_route detail_route gds
+cts: $(BTE)/5_1_cts.odb
+repair: $(BTE)/5_cts.odb
+global_route: $(BTE)/6_1_grt.odb
+detail_route: $(BTE)/6_final.odb
+gds: $(BTE)/6_final.gds
+
+LOAD = flow/load.tcl $(CONSTRAINTS)
+
+$(STAMP)/cts: $(BTE)/4_place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl $(LOAD),threads=$(THREADS))
+
+$(BTE)/5_1_cts.odb: $(STAMP)/cts
+	$(OPENROAD) -log $(BTE)/logs/5_1_cts.log flow/cts.tcl
+
+$(STAMP)/repair: $(BTE)/5_1_cts.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/cts_repair.tcl $(LOAD),threads=$(THREADS))
+
+$(BTE)/5_cts.odb: $(STAMP)/repair
+	$(OPENROAD) -log $(BTE)/logs/5_2_repair.log flow/cts_repair.tcl
+
+$(STAMP)/global_route: $(BTE)/5_cts.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/global_route.tcl $(LOAD),threads=$(THREADS))
+
+$(BTE)/6_1_grt.odb: $(STAMP)/global_route
+	$(OPENROAD) -log $(BTE)/logs/6_1_grt.log flow/global_route.tcl
+
+$(STAMP)/detail_route: $(BTE)/6_1_grt.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/detail_route.tcl $(LOAD),threads=$(THREADS))
+
+$(BTE)/6_final.odb: $(STAMP)/detail_route
+	$(OPENROAD) -log $(BTE)/logs/6_2_route.log flow/detail_route.tcl
+
+# The layer file names its LEFs relative to the DEF's folder, or the GDS loses its vias with only a warning.
+GDS_INPUTS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+
+$(BTE)/6_final.gds: $(BTE)/6_final.odb
+	@mkdir -p $(BTE)/objects
+	cp $(TECH_LEF) $(BTE)/objects/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BTE)/objects/klayout.lyt --lef-files $(BTE)/objects/klayout_tech.lef $(CELL_LEF) $(MACRO_LEFS) \
+	  --reference-dir $(BTE) --map-files $(PLATFORM_DIR)/sg13g2.map
+	klayout -zz -rd design_name=bte -rd in_def=$(BTE)/6_final.def -rd in_files="$(GDS_INPUTS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(BTE)/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BTE)/logs/6_3_gds.log
+	@if grep -q "ERROR\|WARN.*[Vv]ia" $(BTE)/logs/6_3_gds.log; then rm -f $@; echo "gds: errors or via warnings in 6_3_gds.log"; exit 1; fi

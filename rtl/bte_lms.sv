@@ -658,6 +658,8 @@ module bte_lms (
   // zero whenever no update applies, so the ring then passes taps unchanged.
   always_comb begin
     for (int part = 0; part < 4; part++) begin
+      logic [28:0] first_update;
+      logic [28:0] second_update;
       logic [29:0] weight;
       logic [29:0] first_term;
       logic [29:0] second_term;
@@ -666,11 +668,14 @@ module bte_lms (
       logic [29:0] sum;
       logic [29:0] majority;
       logic [15:0] low;
+      // whole words first, as icarus cannot select bits of a variable index
+      first_update = update_term[2*part];
+      second_update = update_term[2*part+1];
       weight = 30'($signed(ring[2][24*part+:24]));
-      first_term = 30'($signed(update_term[2*part][28:1]));
-      second_term = 30'($signed(update_term[2*part+1][28:1]));
-      first_round = update_term[2*part][0];
-      second_round = update_term[2*part+1][0];
+      first_term = 30'($signed(first_update[28:1]));
+      second_term = 30'($signed(second_update[28:1]));
+      first_round = first_update[0];
+      second_round = second_update[0];
       // u_q subtracts its second product
       if (part % 2 == 1) begin
         second_term = ~second_term;

@@ -46,3 +46,25 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.request_sync.in", "apb.acknowledge_sync.in", "apb.core_reset_sync.in", "apb.apb_reset_sync.in"]
+reason = "handshake toggles and each domain's running flag, each launched from a flop into a chain of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.hold_write", "apb.hold_addr", "apb.hold_wdata", "apb.hold_strb"]
+reason = "request words, held from the request toggle until the acknowledge returns and read on clk only after request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.response_rdata", "apb.response_err"]
+reason = "response words, held until the next request and read on pclk only after acknowledge_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through each domain's reset synchronizer"

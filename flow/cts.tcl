@@ -1,0 +1,126 @@
+set stage_input 4_place.odb
+source flow/load.tcl
+set start [clock seconds]
+
+# SRAM clock pins
+# The tree builder balances the SRAMs against an insertion delay of its own and pads the register tree by 0.9 ns to
+# match, so the SRAMs are taken off the clock for the build and hung on the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm A_CLK]
+    if {[[$iterm getNet] getName] ne "clk"} {
+      error "cts: [$inst getName] is not clocked by clk"
+    }
+    lappend sram_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# clock trees
+# Liberty's fanout limit of 8 binds the clock nets too, so leaves take eight sinks at most. Repeaters every 500 um on
+# Metal4 and Metal5 gave the shortest tree, 2.2 ns at the slow corner.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 500 -repair_clock_nets
+
+# root buffers at the pins
+# The port's own driver is weak, so a strong buffer takes the wire from the pin to the tree's root.
+foreach port {clk pclk} {
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMax] / double($dbu) + 10}]
+  insert_buffer -net $port -buffer_cell sg13g2_buf_16 -location [list $x $y] -buffer_name ${port}_root
+}
+
+# SRAM clocks on the register tree
+# Each SRAM gets a buffer of its own at a nearby tree buffer with a free leaf place, chosen so that its clock arrives
+# about 0.15 ns ahead of the registers' mean. That gives hold margin on the SRAM inputs and setup margin on the reads,
+# and keeps the SRAM's wire off the tree net.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow_arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  lappend slow_arrivals [dict get $corners slow]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$slow_arrivals] / [llength $slow_arrivals]}]
+set sram_target [expr {$register_mean - 0.15e-9}]
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/X] vertices] 0] rise]
+  if {![dict exists $arrival clk slow]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend candidates [list $inst $net $x $y [dict get $arrival clk slow]]
+}
+set sram_drivers {}
+foreach iterm $sram_clocks {
+  set box [$iterm getBBox]
+  set best {}
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate driver net x y arrival
+    set distance [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($dbu)}]
+    if {$distance > 400 || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    # about 0.12 ns in each buffer and 0.1 ns for each 500 um of wire, with one or two buffers in series
+    foreach stages {1 2} {
+      set expected [expr {$arrival + $stages * 0.12e-9 + $distance * 0.2e-12}]
+      set cost [expr {abs($expected - $sram_target)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list {*}$candidate $stages $expected]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tree net near [[$iterm getInst] getName]"
+  }
+  lassign $best driver net x y arrival
+  $iterm connect $net
+  dict set sram_drivers $iterm $best
+}
+estimate_parasitics -placement
+dict for {iterm best} $sram_drivers {
+  lassign $best driver net x y arrival stages expected
+  set name [[$iterm getInst] getName]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta::find_pin $name/A_CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_sram_${stage}_[regsub -all {[^A-Za-z0-9]+} $name _]
+  }
+  puts [format "cts: %s from %s through %d buffers, %.3f ns expected" $name [$driver getName] $stages \
+    [expr {$expected * 1e9}]]
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_connect
+check_placement -verbose -report_file_name $reports/5_1_cts_check.rpt
+puts [format "runtime: clock tree %d s" [expr {[clock seconds] - $start}]]
+
+# latency before repair, at each corner
+estimate_parasitics -placement
+foreach clock {clk pclk} {
+  set arrivals [dict get [::clock_arrival::latencies] $clock]
+  foreach scene {slow fast} {
+    set values {}
+    dict for {pin corners} $arrivals {
+      lappend values [dict get $corners $scene]
+    }
+    set values [lsort -real $values]
+    puts [format "clock: %s %s corner, %d sinks, insertion %.3f to %.3f ns, mean %.3f ns" $clock $scene [llength $values] \
+      [expr {[lindex $values 0] * 1e9}] [expr {[lindex $values end] * 1e9}] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]]
+  }
+}
+report_stage 5_1_cts
+
+write_db $::env(BTE_BUILD)/5_1_cts.odb

@@ -1,0 +1,41 @@
+set ::clock_tree_built 1
+set stage_input 5_cts.odb
+source flow/load.tcl
+
+# global route
+# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set start [clock seconds]
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/6_1_congestion.rpt -verbose
+puts [format "runtime: global route %d s" [expr {[clock seconds] - $start}]]
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+report_stage 6_1_before
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.0 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_timing.rpt
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose -report_file_name $reports/6_1_grt_check.rpt
+global_connect
+check_antennas -report_file $reports/6_1_antennas.rpt
+puts [format "runtime: global route with repair %d s" [expr {[clock seconds] - $start}]]
+
+estimate_parasitics -global_routing
+report_stage 6_1_grt
+write_guides $::env(BTE_BUILD)/6_1_grt.guide
+write_db $::env(BTE_BUILD)/6_1_grt.odb

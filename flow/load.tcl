@@ -1,0 +1,47 @@
+# libraries, database and constraints for the stages after placement
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(BTE_BUILD)/$stage_input
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(BTE_BUILD)/reports
+file mkdir $reports
+
+# A name in the SDC that matches nothing fails the stage.
+set sdc_misses {}
+proc sta::sta_warn {id message} {
+  if {[string match "*not found*" $message]} {
+    lappend ::sdc_misses "STA-$id $message"
+  }
+  utl::warn STA $id $message
+}
+read_sdc $::env(FUNC_SDC)
+if {[llength $sdc_misses] > 0} {
+  error "the constraints name objects that do not exist:\n[join $sdc_misses \n]"
+}
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# Clock nets run on Metal4 and Metal5, whose resistance is a quarter of Metal2's, and are estimated so.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_wire_rc -clock -layer Metal4
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_*
+  sg13g2_sdfbbp_1}]
+
+proc report_stage {stage} {
+  report_checks -scenes slow -path_delay max -group_path_count 20 -format full -fields {slew capacitance fanout} \
+    > $::reports/${stage}_setup.rpt
+  report_checks -scenes fast -path_delay min -group_path_count 20 -format full -fields {slew capacitance fanout} \
+    > $::reports/${stage}_hold.rpt
+  foreach scene {slow fast} {
+    set corner [sta::find_scene $scene]
+    puts [format "timing: %s corner setup wns %.3f ns tns %.3f ns, hold wns %.3f ns tns %.3f ns" $scene \
+      [expr {[sta::worst_slack_scene $corner max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $corner min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e9}]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

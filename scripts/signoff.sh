@@ -1,0 +1,37 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+out=build/signoff/bte
+passed=0
+failed=0
+
+step() {
+    local name="$1"
+    shift
+    echo "signoff: $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "signoff: $name passed"
+    else
+        failed=$((failed + 1))
+        echo "signoff: $name FAILED"
+    fi
+}
+
+# the layout, rebuilt from the sources
+step flow make gds THREADS="$threads"
+
+# every group of the sign-off
+step signoff signoff run signoff/bte.toml -j "$threads" --out "$out"
+
+# targets that the sign-off does not measure
+step scan-shift scripts/scan_shift.sh build/bte/6_final.odb
+step four-state scripts/four_state.sh
+step layout env CHECK_ODB=build/bte/6_final.odb CHECK_SPEF_SLOW="$out/parasitics/slow.spef" \
+    CHECK_SPEF_FAST="$out/parasitics/fast.spef" \
+    openroad -exit -no_init scripts/check_layout.tcl
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
