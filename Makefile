@@ -16,7 +16,7 @@ cases:
 
 # sign-off groups that need only the sources
 bench-signoff:
-	signoff run signoff/bte.toml --only lock,design,bench,mutants
+	signoff run signoff/bte.toml --only lock,design,bench,coverage,mutants
 
 # constraints and placement held to the limits before routing
 early: place

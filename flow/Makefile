@@ -76,11 +76,12 @@ $(STAMP)/place: $(BTE)/3_pdn.odb FORCE
 $(BTE)/4_place.odb: $(STAMP)/place
 	$(OPENROAD) -log $(BTE)/logs/4_place.log flow/place.tcl
 
-.PHONY: cts repair global_route detail_route gds
+.PHONY: cts repair global_route detail_route eco gds
 cts: $(BTE)/5_1_cts.odb
 repair: $(BTE)/5_cts.odb
 global_route: $(BTE)/6_1_grt.odb
-detail_route: $(BTE)/6_final.odb
+detail_route: $(BTE)/6_2_route.odb
+eco: $(BTE)/6_final.odb
 gds: $(BTE)/6_final.gds
 
 LOAD = flow/load.tcl $(CONSTRAINTS)
@@ -106,8 +107,14 @@ $(BTE)/6_1_grt.odb: $(STAMP)/global_route
 $(STAMP)/detail_route: $(BTE)/6_1_grt.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/detail_route.tcl $(LOAD),threads=$(THREADS))
 
-$(BTE)/6_final.odb: $(STAMP)/detail_route
+$(BTE)/6_2_route.odb: $(STAMP)/detail_route
 	$(OPENROAD) -log $(BTE)/logs/6_2_route.log flow/detail_route.tcl
+
+$(STAMP)/eco: $(BTE)/6_2_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl $(LOAD),threads=$(THREADS))
+
+$(BTE)/6_final.odb: $(STAMP)/eco
+	$(OPENROAD) -log $(BTE)/logs/6_3_eco.log flow/eco.tcl
 
 # The layer file names its LEFs relative to the DEF's folder, or the GDS loses its vias with only a warning.
 GDS_INPUTS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \

@@ -24,6 +24,47 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 500 -repair_clock_nets
 
+# clock fanout
+# The tree builder gives the first buffer below a clock gate up to 16 branches. A copy of the buffer beside it, on the
+# same input, takes each further group of eight branches, so that no clock net drives more than eight pins and no level
+# is added. The weak clock gate then sees only a second buffer input, with no wire.
+set clones 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 8} {$first < [llength $loads]} {incr first 8} {
+    set name [$inst getName]_copy_[expr {$first / 8}]
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block clknet_[$inst getName]_copy_[expr {$first / 8}]]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $net
+    foreach load [lrange $loads $first [expr {$first + 7}]] {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "cts: $clones buffer copies for clock nets of more than eight pins"
+
 # root buffers at the pins
 # The port's own driver is weak, so a strong buffer takes the wire from the pin to the tree's root.
 foreach port {clk pclk} {
@@ -45,9 +86,22 @@ dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::m
 }
 set register_mean [expr {[tcl::mathop::+ {*}$slow_arrivals] / [llength $slow_arrivals]}]
 set sram_target [expr {$register_mean - 0.15e-9}]
+# Only buffers with no clock gate between them and the pin qualify.
+proc ungated {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+}
 set candidates {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
+  if {![string match clkbuf_* [$inst getName]] || ![ungated $inst]} {
     continue
   }
   set net [[$inst findITerm X] getNet]
@@ -69,8 +123,8 @@ foreach iterm $sram_clocks {
     if {$distance > 400 || [llength [$net getITerms]] > 8} {
       continue
     }
-    # about 0.12 ns in each buffer and 0.1 ns for each 500 um of wire, with one or two buffers in series
-    foreach stages {1 2} {
+    # about 0.12 ns in each buffer and 0.1 ns for each 500 um of wire, with up to three buffers in series
+    foreach stages {1 2 3} {
       set expected [expr {$arrival + $stages * 0.12e-9 + $distance * 0.2e-12}]
       set cost [expr {abs($expected - $sram_target)}]
       if {$cost < $best_cost} {
@@ -97,6 +151,35 @@ dict for {iterm best} $sram_drivers {
   }
   puts [format "cts: %s from %s through %d buffers, %.3f ns expected" $name [$driver getName] $stages \
     [expr {$expected * 1e9}]]
+}
+
+# An SRAM that still arrives ahead of every register, or more than 0.1 ns ahead of its aim, gets one more buffer.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set register_min 1.0
+  set sram_arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set arrival [dict get $corners slow]
+    if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
+      dict set sram_arrivals [get_full_name [$pin instance]] $arrival
+    } else {
+      set register_min [expr {min($register_min, $arrival)}]
+    }
+  }
+  set floor [expr {max($register_min, $sram_target - 0.1e-9)}]
+  set added 0
+  dict for {name arrival} $sram_arrivals {
+    if {$arrival >= $floor} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta::find_pin $name/A_CLK] \
+      -buffer_name clkbuf_sram_late_${round}_[regsub -all {[^A-Za-z0-9]+} $name _]
+    puts [format "cts: %s at %.3f ns, under %.3f ns, one more buffer" $name [expr {$arrival * 1e9}] [expr {$floor * 1e9}]]
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
 }
 
 set_placement_padding -global -left 1 -right 1

@@ -23,26 +23,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose -report_file_name $reports/6_2_route_check.rpt
 
-write_db $::env(BTE_BUILD)/6_final.odb
-write_def $::env(BTE_BUILD)/6_final.def
-write_verilog $::env(BTE_BUILD)/6_final.v
-
-# extraction drops the router's patches, so it follows the writes
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-report_stage 6_2_route
-
-# picture
-set picture $::env(BTE_BUILD)/6_final.png
-save_image -width 800 -display_option {Rows/* false} -display_option {Tracks/* false} -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} -display_option {Layers/TopMetal1 false} $picture.full.png
-set converter [open $picture.py w]
-puts $converter "import pya"
-puts $converter "image = pya.QImage('$picture.full.png')"
-puts $converter "image.convertToFormat(pya.QImage.Format_Indexed8, pya.Qt.ThresholdDither).save('$picture', 'PNG', 0)"
-close $converter
-exec klayout -b -r $picture.py
-file delete $picture.full.png $picture.py
-
 if {![design_is_routed]} {
   error "detail_route: the design has unrouted nets"
 }
+write_db $::env(BTE_BUILD)/6_2_route.odb

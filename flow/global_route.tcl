@@ -16,7 +16,7 @@ puts [format "runtime: global route %d s" [expr {[clock seconds] - $start}]]
 estimate_parasitics -global_routing
 report_stage 6_1_before
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_design.rpt
@@ -30,6 +30,14 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin 20
+
+# electrical repair once more, for the load that timing repair and the diodes added
+# The margins cover the difference between global-route estimates and extraction, which left two nets 7% over their
+# slew limit.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_final.rpt
 check_placement -verbose -report_file_name $reports/6_1_grt_check.rpt
 global_connect
 check_antennas -report_file $reports/6_1_antennas.rpt

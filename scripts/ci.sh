@@ -20,7 +20,7 @@ step() {
 }
 
 # sources
-step signoff-sources signoff run signoff/bte.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-sources
+step signoff-sources signoff run signoff/bte.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-sources
 
 # flow through global placement
 step place make place THREADS="$threads"
@@ -30,6 +30,10 @@ step signoff-early signoff run signoff/bte.toml --early build/bte/4_place.odb -j
 
 # floorplan and scan targets
 step floorplan-check openroad -exit -no_init scripts/check_floorplan.tcl
+
+# scan chains and the state after reset
+step scan-shift scripts/scan_shift.sh build/bte/4_place.odb
+step four-state scripts/four_state.sh
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
