@@ -92,7 +92,7 @@ Memories
      - Rounded taps
      - 784.48 x 118.78
 
-The macros cover 0.828 mm2. Their clock-to-output is 5.0 to 5.4 ns at the slow corner, so every read data bit goes straight into a register at the macro's pins, and a read takes two cycles from request to usable data. The byte mask is tied high, since every write is a whole word, and A_DLY is tied high as the datasheet asks. The inputs need up to 0.85 ns of hold on the address and about 1.0 ns on the data at the slow corner, against about 0.4 ns of register clock-to-output. The SRAM clock pins are therefore clocked up to 0.4 ns ahead of their registers, within the skew limit, and delay cells fix what remains.
+The macros cover 0.828 mm2. Their clock-to-output is 5.0 to 5.4 ns at the slow corner, so every read data bit goes straight into a register at the macro's pins, and a read takes two cycles from request to usable data. The byte mask is tied high, since every write is a whole word, and A_DLY is tied high as the datasheet asks. The inputs need up to 0.85 ns of hold on the address and about 1.0 ns on the data at the slow corner, against about 0.4 ns of register clock-to-output. The SRAM clock pins are therefore clocked ahead of their registers, within the skew limit (see the clock tree below), and delay cells fix what remains.
 
 Clocks, resets and modes
 ------------------------
@@ -185,7 +185,11 @@ Static IR drop must stay within 3% of the supply on each rail, fed at the TopMet
 Clock tree
 ----------
 
-Each clock has one tree from its pin at the south edge. Insertion delay is at most 3.0 ns and skew at most 0.6 ns over all registers and macro clock pins, in both revisions. Leaf fanout stays within the library's limit of 8. The SRAM clock pins are clocked up to 0.4 ns ahead of the registers around them to give hold margin on the SRAM inputs and setup margin on the read path.
+Each clock has one tree from its pin at the south edge. Insertion delay is at most 3.0 ns and skew at most 0.6 ns over all registers and macro clock pins, in both revisions. Leaf fanout stays within the library's limit of 8, on clock nets as well as on data nets.
+
+A buf_16 at each clock pin drives the wire to the tree's root, since the port's own driver (buf_2) is too weak for it. The tree runs on Metal4 and Metal5, whose resistance is about a quarter of Metal2's, with buf_16 repeaters at most 500 um apart and leaf clusters of eight sinks within 60 um. Each clock gate starts a branch of its own, balanced against the ungated branches by the tree builder. Where the builder gives the first buffer under a clock gate more than eight branches, copies of that buffer beside it take the further groups of eight, so that no level is added and the gate drives no extra wire.
+
+The SRAM clock pins are left out of the build, because the tree builder would balance them against an internal delay of its own and pad the register tree by about 0.9 ns. Each SRAM is then clocked from the ungated tree buffer near it whose arrival, through one to three buffers of its own, comes closest to 0.15 ns ahead of the registers' mean at the slow corner. No SRAM may arrive ahead of the earliest register. The early clock gives hold margin on the SRAM inputs and setup margin on the read path, within the skew limit. The measured tree is in ``runs/clock_tree.rst``.
 
 Interface ECO
 -------------

@@ -8,9 +8,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bte_model import (  # noqa: E402
     ANGLE_VALID, ANGLE_WINDOW, BANK_WINDOW, BLOCK_BEATS, BORESIGHT, CENTRE, CTRL, CUT_COUNT, DOWN, DROP_COUNT,
-    LAGS, LATE_COUNT, LEFT, LMS_STEP, LOOP_GAIN, OFFSET_BEAMS, PATTERN, RECIP_WINDOW, RETRAIN_BOUND, RIGHT,
-    STATUS, TAP_RESEND, TAP_VALID, TAP_WINDOW, TERMINALS, UP, Engine, command_of, elapsed, pack_beat,
-    pilot_symbols, reciprocal_table, retrain, rounded_taps, signed, tap_beat, unit_taps,
+    LAGS, LATE_COUNT, LEFT, LMS_STEP, LOOP_GAIN, OFFSET_BEAMS, PATTERN, RECIP_WINDOW, RETRAIN_BOUND, RETRAIN_MIN,
+    RIGHT, STATUS, SYMBOLS, TAP_RESEND, TAP_VALID, TAP_WINDOW, TERMINALS, UP, Engine, command_of, elapsed,
+    pack_beat, pilot_symbols, reciprocal_table, retrain, rounded_taps, signed, tap_beat, unit_taps,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -27,6 +27,7 @@ OPTIONAL = 1
 LOOSE = 2
 IF_MATCHED = 4
 IF_DEAD = 8
+UNTIMED = 16
 NONE = 0xFFF
 
 
@@ -167,6 +168,18 @@ class Case:
     def steer(self, term):
         return [signed(command_of(self.engine.stored_state(term, axis)[0]), 16) for axis in (0, 1)]
 
+    def drop_burst(self, term, blocks):
+        # zero samples leave the taps unchanged, so every retrain of the burst gives the same update
+        start = self.engine.start_taps(term)
+        taps = retrain([(0, 0)] * SYMBOLS, pilot_symbols(self.engine.pattern), start, self.engine.step)[0]
+        assert taps == [tuple(tap) for tap in start]
+        self.engine.store_taps(term, taps)
+        self.engine.updates.append({"term": term, "taps": rounded_taps(taps), "block": None, "resend": False,
+                                    "flags": OPTIONAL | UNTIMED,
+                                    "repeat": blocks * BLOCK_BEATS // RETRAIN_MIN + 8})
+        self.op("d %02x %x" % (term, blocks))
+        self.advance(blocks * BLOCK_BEATS)
+
     def block(self, term, beam, gain=None, noise=NOISE):
         if gain is None:
             gain = self.scene.gain(term, beam, self.steer(term))
@@ -298,9 +311,9 @@ class Case:
         self.op("v 0 0")
         self.advance(8, 60)
 
-    def check_drops(self, blocks):
+    def check_drops(self, blocks, least=0):
         self.settle_resets()
-        self.op("v 1 %x" % blocks)
+        self.op("v 1 %x %x" % (blocks, least))
         self.advance(8, 60)
 
     def figures(self):
@@ -329,7 +342,8 @@ class Case:
 def write_case(case):
     # one file per run, read by the bench from the top:
     #   n TERM AZ_EL BLOCK FLAGS EPOCH REF                    expected steering command (az in [31:16], el in [15:0])
-    #   u TERM BLOCK FLAGS EPOCH REF TAP0 .. TAP15            expected tap update (tap_data of each beat)
+    #   u TERM BLOCK FLAGS EPOCH REF TAP0 .. TAP15 [REPEAT]   expected tap update (tap_data of each beat),
+    #                                                          REPEAT entries alike (default 1)
     #   all n and u lines come first; then the script, one operation a line:
     #   b TERM BEAM COUNT MARK, then COUNT data lines         beats on consecutive cycles; MARK = block id + 1 of
     #                                                          the block that the last beat completes, else 0
@@ -348,15 +362,21 @@ def write_case(case):
     #   a CYCLES                                              presetn low for CYCLES pclk cycles
     #   y                                                     wait until the reset and its accesses are over
     #   z COUNT                                               COUNT beats alternating between two tags
-    #   v KIND BLOCKS                                         0: LATE_COUNT against the late updates seen;
-    #                                                          1: DROP_COUNT + retrain updates == BLOCKS
+    #   d TERM COUNT                                          COUNT boresight blocks of TERM with zero data on
+    #                                                          consecutive cycles, untracked
+    #   v KIND BLOCKS LEAST                                   0: LATE_COUNT against the late updates seen;
+    #                                                          1: DROP_COUNT + retrain updates == BLOCKS, and
+    #                                                          DROP_COUNT >= LEAST
     #   g                                                     print the figures
     # numbers are hex. FLAGS: 1 optional, 2 loose (outside the global order), 4 only if REF matched, 8 only if
-    # REF did not. BLOCK and REF are fff when unused.
+    # REF did not, 16 a retrain of an untracked block (counted as a retrain, no latency). BLOCK and REF are fff
+    # when unused.
     commands, updates = case.entries()
     index = {}
-    for position, entry in enumerate(commands + updates):
+    position = 0
+    for entry in commands + updates:
         index[id(entry)] = position
+        position += entry.get("repeat", 1)
     lines = [HEADER]
     for entry in commands:
         lines.append("n %02x %08x %03x %x %x %03x\n" % (entry["term"], entry["values"][0], entry["block"],
@@ -365,6 +385,8 @@ def write_case(case):
         reference = entry.get("ref")
         data = " ".join("%08x" % tap_beat(entry["term"], k, tap)[0] for k, tap in enumerate(entry["taps"]))
         block = entry["block"] if entry["block"] is not None else NONE
+        if entry.get("repeat", 1) > 1:
+            data += " %x" % entry["repeat"]
         lines.append("u %02x %03x %x %x %03x %s\n" % (entry["term"], block, entry["flags"], entry["epoch"],
                                                     index[id(reference)] if reference else NONE, data))
     lines.extend(line + "\n" for line in case.lines)
@@ -398,6 +420,17 @@ def workload():
 def burst():
     case = Case("burst", 202)
     case.init()
+
+    # DROP_COUNT past bit 12
+    drop_blocks = 4608
+    case.drop_burst(TERMINALS - 1, drop_blocks)
+    case.wait(3000)
+    case.check_drops(drop_blocks, 4096)
+
+    # the burst's retrains queue behind full slots and finish late, and their blocks are not tracked
+    case.write(LATE_COUNT, 0)
+
+    base = case.epoch
     frames = [[], []]
     current = []
 
@@ -421,15 +454,15 @@ def burst():
     for term, samples, block in frames[0]:
         taps = retrain(samples, pilot, unit_taps(), STEP)[0]
         entry = {"term": term, "taps": rounded_taps(taps), "block": block, "resend": False, "flags": OPTIONAL,
-                 "epoch": 0, "trained": taps}
+                 "epoch": base, "trained": taps}
         first[term] = entry
         case.engine.updates.append(entry)
     for term, samples, block in frames[1]:
         for start, flags in ((first[term]["trained"], IF_MATCHED), (unit_taps(), IF_DEAD)):
             taps = retrain(samples, pilot, start, STEP)[0]
             case.engine.updates.append({"term": term, "taps": rounded_taps(taps), "block": block, "resend": False,
-                                        "flags": OPTIONAL | flags, "epoch": 1, "ref": first[term]})
-    case.check_drops(2 * TERMINALS)
+                                        "flags": OPTIONAL | flags, "epoch": base + 1, "ref": first[term]})
+    case.check_drops(drop_blocks + 2 * TERMINALS)
     case.check_late()
     case.read(CUT_COUNT)
     return case
