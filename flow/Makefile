@@ -111,7 +111,7 @@ $(BTE)/6_2_route.odb: $(STAMP)/detail_route
 	$(OPENROAD) -log $(BTE)/logs/6_2_route.log flow/detail_route.tcl
 
 $(STAMP)/eco: $(BTE)/6_2_route.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl $(LOAD),threads=$(THREADS))
+	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl $(LOAD) $(wildcard $(BTE)/eco_parasitics/*.spef),threads=$(THREADS))
 
 $(BTE)/6_final.odb: $(STAMP)/eco
 	$(OPENROAD) -log $(BTE)/logs/6_3_eco.log flow/eco.tcl
@@ -120,13 +120,16 @@ $(BTE)/6_final.odb: $(STAMP)/eco
 GDS_INPUTS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 
+# The SRAMs' bit-cell kit has cells that are empty by design.
+GDS_EMPTY_CELLS = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 $(BTE)/6_final.gds: $(BTE)/6_final.odb
 	@mkdir -p $(BTE)/objects
 	cp $(TECH_LEF) $(BTE)/objects/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(BTE)/objects/klayout.lyt --lef-files $(BTE)/objects/klayout_tech.lef $(CELL_LEF) $(MACRO_LEFS) \
 	  --reference-dir $(BTE) --map-files $(PLATFORM_DIR)/sg13g2.map
-	klayout -zz -rd design_name=bte -rd in_def=$(BTE)/6_final.def -rd in_files="$(GDS_INPUTS)" -rd seal_file= \
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' klayout -zz -rd design_name=bte -rd in_def=$(BTE)/6_final.def -rd in_files="$(GDS_INPUTS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(BTE)/objects/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BTE)/logs/6_3_gds.log
 	@if grep -q "ERROR\|WARN.*[Vv]ia" $(BTE)/logs/6_3_gds.log; then rm -f $@; echo "gds: errors or via warnings in 6_3_gds.log"; exit 1; fi

@@ -2,76 +2,86 @@ set ::clock_tree_built 1
 set stage_input 6_2_route.odb
 source flow/load.tcl
 
-# parasitics of the routed wires
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-report_stage 6_3_before
+# repair on the sign-off's parasitics
+# Extraction in this session would drop the router's patches and corrupt the wires that it keeps, so the stage reads
+# the SPEF of a sign-off run of the routed database instead. Without one the routed database passes unchanged.
+set spef_dir $::env(BTE_BUILD)/eco_parasitics
+if {[file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
+  read_spef -corner slow $spef_dir/slow.spef
+  read_spef -corner fast $spef_dir/fast.spef
+  report_stage 6_3_before
 
-# cells as routed
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# electrical and timing repair
-# Unchanged cells are locked, so that only new and resized cells move.
-set start [clock seconds]
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![$inst isFixed]} {
-    $inst setPlacementStatus LOCKED
+  # cells as routed
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
-# nets whose pins changed or moved lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+  # electrical and timing repair
+  # Unchanged cells are locked, so that only new and resized cells move.
+  set start [clock seconds]
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # nets whose pins changed or moved lose their wires and are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
       }
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
-puts [format "eco: %d cells changed or added, %d nets routed again" \
-  [expr {[llength [$block getInsts]] - [dict size $before]}] [dict size $touched]]
+  global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr added
+    }
+  }
+  puts [format "eco: %d cells added, %d nets routed again" $added [dict size $touched]]
 
-detailed_route -output_drc $reports/6_3_route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/6_3_antennas.rpt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose -report_file_name $reports/6_3_eco_check.rpt
-puts [format "runtime: eco %d s" [expr {[clock seconds] - $start}]]
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+  detailed_route -output_drc $reports/6_3_route_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $reports/6_3_antennas.rpt
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose -report_file_name $reports/6_3_eco_check.rpt
+  puts [format "runtime: eco %d s" [expr {[clock seconds] - $start}]]
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+} else {
+  puts "eco: no sign-off parasitics in $spef_dir, the routed database passes unchanged"
 }
 
 write_db $::env(BTE_BUILD)/6_final.odb
 write_def $::env(BTE_BUILD)/6_final.def
 write_verilog $::env(BTE_BUILD)/6_final.v
-
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-report_stage 6_3_eco
 
 # picture
 set picture $::env(BTE_BUILD)/6_final.png
