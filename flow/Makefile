@@ -76,9 +76,10 @@ $(STAMP)/place: $(BTE)/3_pdn.odb FORCE
 $(BTE)/4_place.odb: $(STAMP)/place
 	$(OPENROAD) -log $(BTE)/logs/4_place.log flow/place.tcl
 
-.PHONY: cts repair global_route detail_route eco gds
+.PHONY: cts repair test_hold global_route detail_route eco gds
 cts: $(BTE)/5_1_cts.odb
 repair: $(BTE)/5_cts.odb
+test_hold: $(BTE)/5_test.odb
 global_route: $(BTE)/6_1_grt.odb
 detail_route: $(BTE)/6_2_route.odb
 eco: $(BTE)/6_final.odb
@@ -98,7 +99,13 @@ $(STAMP)/repair: $(BTE)/5_1_cts.odb FORCE
 $(BTE)/5_cts.odb: $(STAMP)/repair
 	$(OPENROAD) -log $(BTE)/logs/5_2_repair.log flow/cts_repair.tcl
 
-$(STAMP)/global_route: $(BTE)/5_cts.odb FORCE
+$(STAMP)/test_hold: $(BTE)/5_cts.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/test_hold.tcl $(LOAD),threads=$(THREADS))
+
+$(BTE)/5_test.odb: $(STAMP)/test_hold
+	$(OPENROAD) -log $(BTE)/logs/5_3_test.log flow/test_hold.tcl
+
+$(STAMP)/global_route: $(BTE)/5_test.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/global_route.tcl $(LOAD),threads=$(THREADS))
 
 $(BTE)/6_1_grt.odb: $(STAMP)/global_route
@@ -111,9 +118,13 @@ $(BTE)/6_2_route.odb: $(STAMP)/detail_route
 	$(OPENROAD) -log $(BTE)/logs/6_2_route.log flow/detail_route.tcl
 
 $(STAMP)/eco: $(BTE)/6_2_route.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl $(LOAD) $(wildcard $(BTE)/eco_parasitics/*.spef),threads=$(THREADS))
+	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl $(LOAD),threads=$(THREADS))
 
+# The sign-off extracts the routed database for the ECO; its verdict on that one check is not the stage's concern.
 $(BTE)/6_final.odb: $(STAMP)/eco
+	rm -rf $(BTE)/eco_signoff
+	-signoff run signoff/bte.toml -D layout=6_2_route --only parasitics -j $(THREADS) --out $(BTE)/eco_signoff
+	test -s $(BTE)/eco_signoff/parasitics/slow_1p08V_125C.spef -a -s $(BTE)/eco_signoff/parasitics/fast_1p32V_m40C.spef
 	$(OPENROAD) -log $(BTE)/logs/6_3_eco.log flow/eco.tcl
 
 # The layer file names its LEFs relative to the DEF's folder, or the GDS loses its vias with only a warning.

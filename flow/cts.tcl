@@ -65,6 +65,44 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $clones buffer copies for clock nets of more than eight pins"
 
+# far sinks
+# With repeaters 500 um apart, the builder hangs a few registers straight on a branch net up to 470 um from its
+# buffer, where the clock slew at the typical corner reached 249 ps against 150 ps. Such registers get a buffer of
+# their own beside them.
+set far 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] driver_x driver_y
+  set groups {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] getName] ne "sg13g2_sdfrbp_1"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 200 * $dbu} {
+      dict lappend groups [expr {$x / (100 * $dbu)}],[expr {$y / (100 * $dbu)}] [list $x $y $iterm]
+    }
+  }
+  dict for {tile loads} $groups {
+    set pins {}
+    set x_sum 0
+    set y_sum 0
+    foreach load $loads {
+      lassign $load x y iterm
+      lappend pins [sta::find_pin [[$iterm getInst] getName]/CLK]
+      incr x_sum $x
+      incr y_sum $y
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [expr {$x_sum / [llength $loads] / double($dbu)}] [expr {$y_sum / [llength $loads] / double($dbu)}]] \
+      -buffer_name [$inst getName]_far
+    incr far
+  }
+}
+puts "cts: $far buffers for registers far from their branch buffer"
+
 # root buffers at the pins
 # The port's own driver is weak, so a strong buffer takes the wire from the pin to the tree's root.
 foreach port {clk pclk} {

@@ -4,11 +4,11 @@ source flow/load.tcl
 
 # repair on the sign-off's parasitics
 # Extraction in this session would drop the router's patches and corrupt the wires that it keeps, so the stage reads
-# the SPEF of a sign-off run of the routed database instead. Without one the routed database passes unchanged.
-set spef_dir $::env(BTE_BUILD)/eco_parasitics
-if {[file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
-  read_spef -corner slow $spef_dir/slow.spef
-  read_spef -corner fast $spef_dir/fast.spef
+# the SPEF of a sign-off run of the routed database instead.
+set spef_dir $::env(BTE_BUILD)/eco_signoff/parasitics
+if {1} {
+  read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
+  read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
   report_stage 6_3_before
 
   # cells as routed
@@ -75,8 +75,6 @@ if {[file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
-} else {
-  puts "eco: no sign-off parasitics in $spef_dir, the routed database passes unchanged"
 }
 
 write_db $::env(BTE_BUILD)/6_final.odb

@@ -115,26 +115,16 @@ dict for {channel area} $channel_area {
 }
 
 # outline
-# The tree and repairs add 15 to 20% of cell area, so 48% here lands the final layout near 52%.
-set utilization 0.48
-set aspect 1.5
+# Fixed at RTL freeze from the first routed pass, whose final layout held 1,257,535 um2 of standard cells (without
+# fill) and 827,918 um2 of macros: this core puts that at 52% in a 3:2 die.
 set row_height 3.78
 set site_width 0.48
-# margins of whole sites and rows
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-# (width - 2 margin_x) (width / aspect - 2 margin_y) = core area
-set a [expr {1.0 / $aspect}]
-set b [expr {-2.0 * ($margin_y + $margin_x / $aspect)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width [expr {round(($width - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($width / $aspect - 2 * $margin_y) / $row_height) * $row_height}]
+set core_width [expr {5132 * $site_width}]
+set core_height [expr {432 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2 + macros %.0f um2 at %.0f%% gives a core of %.0f um2" \
-  $cell_area $macro_area [expr {100 * $utilization}] $core_area]
 puts [format "outline: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um at margins of %.2f and %.2f um, %.1f%% used" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $margin_x $margin_y \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

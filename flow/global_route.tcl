@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input 5_cts.odb
+set stage_input 5_test.odb
 source flow/load.tcl
 
 # global route

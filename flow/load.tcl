@@ -20,7 +20,10 @@ proc sta::sta_warn {id message} {
   }
   utl::warn STA $id $message
 }
-read_sdc $::env(FUNC_SDC)
+if {![info exists stage_sdc]} {
+  set stage_sdc $::env(FUNC_SDC)
+}
+read_sdc $stage_sdc
 if {[llength $sdc_misses] > 0} {
   error "the constraints name objects that do not exist:\n[join $sdc_misses \n]"
 }

@@ -2,9 +2,13 @@ include = "signoff/bte.limits.toml"
 design = "design.json"
 patience = 4
 
+# the ECO stage reads the parasitics of the routed database with -D layout=6_2_route
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/bte/1_synth.v"
-odb = "build/bte/6_final.odb"
+odb = "build/bte/$layout.odb"
 gds = "build/bte/6_final.gds"
 
 [[macro]]
@@ -46,6 +50,12 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# byte address of a word-only bus
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "accesses are whole 32-bit words, so the two byte-address bits are not decoded"
 
 # clock-domain crossings
 [[crossing]]
