@@ -24,13 +24,16 @@ step() {
 step flow make gds THREADS="$threads"
 
 # every group of the sign-off
-step signoff signoff run signoff/bte.toml -j "$threads" --out "$out"
+# RECORD=1 renews runs/signoff.csv after a change that moves the figures
+record=()
+[ "${RECORD:-0}" = "1" ] && record=(--record)
+step signoff signoff run signoff/bte.toml -j "$threads" --out "$out" "${record[@]}"
 
 # targets that the sign-off does not measure
 step scan-shift scripts/scan_shift.sh build/bte/6_final.odb
 step four-state scripts/four_state.sh
-step layout env CHECK_ODB=build/bte/6_final.odb CHECK_SPEF_SLOW="$out/parasitics/slow.spef" \
-    CHECK_SPEF_FAST="$out/parasitics/fast.spef" \
+step layout env CHECK_ODB=build/bte/6_final.odb CHECK_SPEF_SLOW="$out/parasitics/slow_1p08V_125C.spef" \
+    CHECK_SPEF_FAST="$out/parasitics/fast_1p32V_m40C.spef" \
     openroad -exit -no_init scripts/check_layout.tcl
 
 echo "signoff: $passed passed, $failed failed"
