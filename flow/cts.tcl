@@ -65,6 +65,19 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $clones buffer copies for clock nets of more than eight pins"
 
+# clock gate outputs
+# The scan clock gate (sg13g2_slgcp_1) is weak, and driving the wire to its branch's first buffer took 0.61 ns at a
+# slew of 0.77 ns in the first routed pass. A buf_16 beside each gate now takes that wire. The tree builder does not build
+# below a buffer, so this follows the tree.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -net [sta::find_net [[[$inst findITerm GCLK] getNet] getName]] -buffer_cell sg13g2_buf_16 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name [$inst getName]_drive
+}
+
 # far sinks
 # With repeaters 500 um apart, the builder hangs a few registers straight on a branch net up to 470 um from its
 # buffer, where the clock slew at the typical corner reached 249 ps against 150 ps. Such registers get a buffer of
