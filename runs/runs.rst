@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slacks are at the slow corner with ideal clocks and placement parasitics, 5% derates and 0.22 ns uncertainty, from the stage's own report. Overflow and DRC are blank until routing. Area is standard cells (scan flops and repair buffers included) plus macros over the core.
+One row for each run that decided something. Slacks are at the slow corner with 5% derates and 0.22 ns uncertainty: up to placement with ideal clocks and placement parasitics from the stage's own report, after the tree with propagated clocks, and for a full pass the sign-off's worst over every mode and corner with extracted parasitics. Hold is the worst over both corners. Overflow and DRC are blank until routing. Area is standard cells (scan flops and repair buffers included) plus macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,33 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 
      - 51.0%
      - place_repair.rst
+   * - clock tree, first pass
+     - fd5ce31
+     - timing repair after the tree
+     - +0.197
+     - 0.000
+     - +0.076
+     - 
+     - 
+     - 
+     - clock_tree.rst
+   * - global route, first pass
+     - 8c4347f
+     - global route with repair
+     - +0.105
+     - 0.000
+     - +0.020
+     - 0
+     - 
+     - 
+     - first_pass.rst
+   * - first full pass
+     - 8fd002f
+     - sign-off, every group
+     - -0.018
+     - -0.018
+     - -0.109
+     - 0
+     - 0 router, 0 deck
+     - 53.8%
+     - first_pass.rst
