@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row gives the case that failed, its severity, what was changed, and the bench run or flow run that covers it. Rows R1 to R12 come from the first round. Rows S1 to S5 come from a second reading of the plan against the requirements.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row gives the case that failed, its severity, what was changed, and the bench run or flow run that covers it. Rows R1 to R12 come from the first round. Rows S1 to S5 come from a second reading of the plan against the requirements. Rows P1 to P3 were found in the first routed pass.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,18 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - moderate
      - The trainer keeps six words read ahead, which covers the burst and the read latency at every phase.
      - bench ``burst`` (all 16 phases), assertion in the trainer
+   * - P1
+     - In the capture and shift modes ``rst_n`` is a timed input, but the func constraints give it no hold check, so the flow never repairs its removal at the reset synchronizer. The first routed pass missed removal by up to 0.11 ns.
+     - moderate
+     - A test-mode stage repairs hold on the capture constraints before global routing.
+     - sign-off slack in capture and shift
+   * - P2
+     - The scan clock gate (``sg13g2_slgcp_1``) is weak. Where the tree builder placed a branch's first buffer far from its gate, the gate drove that wire itself, and the branch arrived 0.47 ns later after routing than estimated, which gave 1.01 ns of skew.
+     - serious
+     - A buf_16 beside each clock gate's output takes the wire to the branch.
+     - the skew script on the sign-off's parasitics
+   * - P3
+     - Global-route estimates put the SRAM output loads 35 to 55% below extraction, so repair left 33 SRAM output pins over their 64 fF limit.
+     - moderate
+     - The ECO stage repairs on the SPEF of a sign-off extraction of the routed database.
+     - sign-off electrical
