@@ -23,6 +23,22 @@ if {1} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
+
+  # SRAM clock drivers
+  # An SRAM's own clock buffer stands at its tree buffer, up to 400 um from the macro, and its slew at A_CLK can pass the
+  # pin's limit. Such a buffer is sized up.
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/A_CLK]
+    set driver [[[$inst findITerm A_CLK] getNet] getFirstOutput]
+    set slew [get_property $pin slew_max]
+    if {$slew > 0.25} {
+      replace_cell [$driver getInst] sg13g2_buf_16
+      puts [format "eco: %s drives A_CLK of %s at %.3f ns, now buf_16" [[$driver getInst] getName] [$inst getName] $slew]
+    }
+  }
   repair_timing -setup -setup_margin 0.02 -repair_tns 100
   repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
   foreach inst [$block getInsts] {
