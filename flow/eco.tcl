@@ -35,7 +35,7 @@ if {1} {
     set driver [[[$inst findITerm A_CLK] getNet] getFirstOutput]
     set slew [get_property $pin slew_max]
     if {$slew > 0.25} {
-      replace_cell [$driver getInst] sg13g2_buf_16
+      replace_cell [sta::find_instance [[$driver getInst] getName]] sg13g2_buf_16
       puts [format "eco: %s drives A_CLK of %s at %.3f ns, now buf_16" [[$driver getInst] getName] [$inst getName] $slew]
     }
   }
