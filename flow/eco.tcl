@@ -42,7 +42,9 @@ if {1} {
   repair_timing -setup -setup_margin 0.02 -repair_tns 100
   repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && ![$inst isFixed]} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+      && ![$inst isFixed]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -83,6 +85,12 @@ if {1} {
   puts [format "eco: %d cells added, %d nets routed again" $added [dict size $touched]]
 
   detailed_route -output_drc $reports/6_3_route_drc.rpt -droute_end_iter 64 -verbose 1
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $reports/6_3_route_drc.rpt -droute_end_iter 64 -verbose 1
+    incr rounds
+  }
   check_antennas -report_file $reports/6_3_antennas.rpt
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
