@@ -106,3 +106,13 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 router, 0 deck
      - 53.8%
      - first_pass.rst
+   * - second full pass, clean checkout
+     - 9c802db to 70c3926
+     - sign-off, every group
+     - met
+     - 0.000
+     - met
+     - 0
+     - 0 router
+     - 52.6%
+     - second_pass.rst

@@ -4,40 +4,42 @@
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed database of the first full pass (`runs/first_pass.rst`, flow of commit 8fd002f). Macros are green, signal wires are shown, and the supply straps are hidden.
+The picture is the routed database of the second full pass (`runs/second_pass.rst`), built by `make signoff` in a fresh clone at the commits that record names. Macros are green, signal wires are shown, and the supply straps are hidden.
 
 ## Targets and results
 
-Figures are from the runs named in the last column. Sign-off figures use extracted parasitics at the slow, typical and fast corners; the power figure is at the typical corner on the workload's activity.
+Figures are from the second full pass unless the last column says otherwise. Sign-off figures use extracted parasitics at the slow, typical and fast corners in the modes func, capture and shift; power is at the typical corner on the workload's activity.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, every mode, slow corner | 7.407 ns | setup -0.018 ns on 1 of 15,838 endpoints | first pass |
-| Hold and removal, every mode and corner | met | -0.049 ns (port hold, fast), -0.109 ns (reset removal, capture) | first pass |
+| Core clock 7.407 ns, APB 20 ns, scan 40 ns: setup and hold | met | met in every mode and corner | sign-off `slack` |
+| Recovery and removal | met | recovery -0.288 ns on 29 reset pins (func, slow) | sign-off `slack` |
+| Slew, load and fanout | Liberty and SDC | 15 pins over in slew, 25 in load | sign-off `electrical` |
 | Pilot symbols a cycle | 2.0 | 2.0 | bench `workload` |
 | Steering latency | 80 cycles | 48 cycles | bench `workload` |
 | Retrain latency (frame condition met) | 2,100 cycles | 1,082 cycles | bench `workload` |
 | Pass-through latency | exactly 2 cycles | 2 | bench `workload` |
 | Standard cells | about 32,000 (estimate) | 61,925 at synthesis | sign-off `size` |
-| Utilization (final layout) | 52% | 53.8% on the first outline; the frozen outline gives 51.9% for the same area | first pass |
-| Aspect ratio | 3:2 | 1.500:1 | `check_layout` |
-| Clock insertion delay | 3.0 ns | 2.88 ns (clk, slow) | `check_layout`, first pass |
-| Clock skew | 0.6 ns | 1.01 ns (clk, slow), 0.45 ns (fast), 0.09 ns (pclk) | `check_layout`, first pass |
-| Static IR drop | 3% per rail | 0.13% (VDD), 0.09% (VSS) | first pass |
-| Power | | 95.6 mW, typical corner, workload | first pass |
-| DRC, LVS, antennas, routing | clean | clean (DRC density not checked by the deck) | first pass |
+| Utilization (final layout) | 52%, within one point | 52.6% | `check_layout` |
+| Aspect ratio | 3:2 | 2483.52 x 1655.64 um die, 1.500:1 | `check_layout` |
+| Clock insertion delay | 3.0 ns | 2.63 ns (clk, slow), 1.36 ns (pclk, slow) | `check_layout` |
+| Clock skew | 0.6 ns | 0.72 ns (clk, slow), 0.45 ns (clk, fast), 0.31 ns (pclk, slow) | `check_layout` |
+| Clock-pin slew, typical corner | 150 ps | met | sign-off `clocks` |
+| Static IR drop | 3% per rail | 0.13% (VDD), 0.09% (VSS) | first pass, `runs/first_pass.rst` |
+| DRC, LVS, antennas, routing | clean | LVS, antennas and routing clean; DRC as in `runs/second_pass.rst` | sign-off |
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the reference model, the full RTL at full size, and the self-checking bench, whose runs pass on the RTL and, through the sign-off's gate-level runs, on the synthesized and final netlists from random and all-ones starts. Coverage (99.6% of lines, 98.6% of branches) and mutants pass their bars. The flow runs from synthesis to GDS at full size, and `make signoff` rebuilds the layout from the sources and runs the full sign-off with the project's own checks. The first full pass is clean in DRC, LVS, antennas, routing, IR drop, equivalence and crossings.
+Closed: the specification (`doc/interface.rst`), the reference model, the full RTL at full size, and the self-checking bench, whose runs pass on the RTL and, through the sign-off's gate-level runs, on the synthesized and final netlists from random and all-ones starts. Coverage (99.6% of lines, 98.6% of branches) and mutants pass their bars. The flow runs from synthesis to GDS at full size, and `make signoff` has rebuilt the layout from a clean checkout and run the full sign-off with the project's own checks. Setup and hold are met in all three modes at every corner; equivalence, crossings, clocks, power, IR drop, LVS, antennas and routing pass.
 
-RTL freeze is declared at the tag `rtl-freeze`. The outline is fixed from the first routed pass: die 2483.52 x 1655.64 um (die_area_um2 4,111,815), core 2463.36 x 1632.96 um at margins of 10.08 um and 11.34 um, 3:2, which puts that pass's 1,259,110 um2 of standard cells and 827,918 um2 of macros at 51.9%. RTL changes from here on need a reason from a report, a review or a failing test.
+RTL freeze is declared at commit a6e52f3 (tag `rtl-freeze`). The outline is fixed from the first routed pass: die 2483.52 x 1655.64 um (die_area_um2 4,111,815), core 2463.36 x 1632.96 um at margins of 10.08 um and 11.34 um, 3:2, which put that pass's 1,259,110 um2 of standard cells and 827,918 um2 of macros at 51.9%; the second pass lands at 52.6%. RTL changes from here on need a reason from a report, a review or a failing test.
 
-Open (the sign-off items among them stand in `signoff/pending`):
+The design is not signed off. Open (the sign-off items among them stand in `signoff/pending`):
 
-- Timing: an 18 ps setup miss, port hold at the fast corner and the reset's removal in the test modes, and electrical misses at SRAM pins. The flow now repairs test-mode hold before global routing and runs an ECO on the sign-off's parasitics.
-- Clock tree: 1.01 ns of skew at the slow corner, set by one clock gate that drove its branch's wire directly, and eight clock pins over 150 ps at the typical corner. The tree stage now buffers each gate's output and gives far registers a buffer of their own.
-- The sign-off's register comparison with the RTL (`rtl`) lists 781 registers, around registers that synthesis merged. The synthesized and final netlists are equivalent and the bench passes on both, but the cause is not yet found.
+- Recovery on the core reset: electrical repair built the reset net as a chain of weak fanout buffers. A reset tree of strong buffers is still to be built.
+- Electrical: one ECO round on the sign-off's parasitics left 15 slew and 25 load misses, because it sized new nets by wire-load models. A second round is still to run.
+- Clock skew: 0.72 ns at the slow corner against 0.6 ns, between bank 1's SRAM clock and a capture read register (`runs/second_pass.rst`).
+- The sign-off's register comparison with the RTL (`rtl`) lists 781 registers, around registers that synthesis merged. The synthesized and final netlists are equivalent and the bench passes on both, but the cause is not yet fully read.
 - Size: the design is about twice the planned 32,000 cells (`runs/synthesis_size.rst`).
 - Frame spacing: the 2,100-cycle retrain bound holds only when boresight blocks are at least 1,100 cycles apart. The requirements give no frame spacing, and this stays an open question to the block owner.
 - Not built yet: the hand-off views and the interface ECO revision. The design is one level, so flat timing across levels does not arise.
