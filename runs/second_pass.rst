@@ -9,15 +9,21 @@ The sign-off's verdict lines:
 
 .. code-block:: text
 
-   PASS  lock, design, size, structure, bench, antenna, equiv, placement, grid, parasitics, corners, crossings,
-         constrained, exceptions, sdc, gatesim, power, macros, coverage, routing, ir, mutants, lvs, clocks
+   PASS  design, size, structure, bench, antenna, equiv, placement, grid, parasitics, corners, crossings,
+         constrained, exceptions, sdc, gatesim, power, macros, coverage, routing, ir, mutants, lvs, drc, goals
+   FAIL  clocks       nothing fails under the pending row bte:clocks: remove the row
    OPEN  electrical   slew/func/slow: 15 pins over; worst lms.rt_wr_data[51] D 3.264 ns (at most 2.507)
                       capacitance/func/slow: 25 pins over; worst soft_out_data[24] Q 335.2 fF (at most 300),
                       capture.capture_a.macro/A_DOUT[34] 88.42 fF (at most 64)
    OPEN  slack        recovery/func/slow -0.288 ns, core_reset.second to lms.tap_valid[23] RESET_B,
                       29 of 2296 endpoints; setup and hold met in every mode and corner
    OPEN  rtl          781 of 7650 registers' next states differ from the RTL
-   DRC                not finished when this record was written
+   figures: die_area_um2=4.1118e+06 core_area_um2=4.0226e+06 cell_area_um2=1.29e+06 wire_length_um=5.051e+06
+            power_mw=97.652 setup_slack_ns=-0.28771 hold_slack_ns=0.046907
+   SIGNOFF FAIL bte (not signed off): 24 passed; failed: clocks; open: rtl, slack, electrical
+   signoff: 3 passed, 2 failed                        (flow, scan-shift and four-state passed; sign-off and layout failed)
+
+The clocks check itself passed: its only failure was the stale pending row, which is now removed. The lock check had no locked copy to compare with in the clone. DRC passed in 55 minutes, with the note that density was not checked, and static drop was 0.10% on each rail. The setup figure of -0.288 ns is the recovery miss.
 
 The project's own checks on the final database, with the sign-off's SPEF:
 

@@ -25,12 +25,14 @@ Figures are from the second full pass unless the last column says otherwise. Sig
 | Clock insertion delay | 3.0 ns | 2.63 ns (clk, slow), 1.36 ns (pclk, slow) | `check_layout` |
 | Clock skew | 0.6 ns | 0.72 ns (clk, slow), 0.45 ns (clk, fast), 0.31 ns (pclk, slow) | `check_layout` |
 | Clock-pin slew, typical corner | 150 ps | met | sign-off `clocks` |
-| Static IR drop | 3% per rail | 0.13% (VDD), 0.09% (VSS) | first pass, `runs/first_pass.rst` |
-| DRC, LVS, antennas, routing | clean | LVS, antennas and routing clean; DRC as in `runs/second_pass.rst` | sign-off |
+| Static IR drop | 3% per rail | 0.10% (VDD), 0.10% (VSS) | sign-off `ir` |
+| Power | | 97.7 mW, typical corner, workload | sign-off `power` |
+| DRC, LVS, antennas, routing | clean | clean (the deck's density rules not checked) | sign-off |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: open rtl, slack, electrical | `runs/second_pass.rst` |
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the reference model, the full RTL at full size, and the self-checking bench, whose runs pass on the RTL and, through the sign-off's gate-level runs, on the synthesized and final netlists from random and all-ones starts. Coverage (99.6% of lines, 98.6% of branches) and mutants pass their bars. The flow runs from synthesis to GDS at full size, and `make signoff` has rebuilt the layout from a clean checkout and run the full sign-off with the project's own checks. Setup and hold are met in all three modes at every corner; equivalence, crossings, clocks, power, IR drop, LVS, antennas and routing pass.
+Closed: the specification (`doc/interface.rst`), the reference model, the full RTL at full size, and the self-checking bench, whose runs pass on the RTL and, through the sign-off's gate-level runs, on the synthesized and final netlists from random and all-ones starts. Coverage (99.6% of lines, 98.6% of branches) and mutants pass their bars. The flow runs from synthesis to GDS at full size, and `make signoff` has rebuilt the layout from a clean checkout and run the full sign-off with the project's own checks. Setup and hold are met in all three modes at every corner; equivalence, crossings, clocks, power, IR drop, DRC, LVS, antennas and routing pass.
 
 RTL freeze is declared at commit a6e52f3 (tag `rtl-freeze`). The outline is fixed from the first routed pass: die 2483.52 x 1655.64 um (die_area_um2 4,111,815), core 2463.36 x 1632.96 um at margins of 10.08 um and 11.34 um, 3:2, which put that pass's 1,259,110 um2 of standard cells and 827,918 um2 of macros at 51.9%; the second pass lands at 52.6%. RTL changes from here on need a reason from a report, a review or a failing test.
 
