@@ -14,7 +14,7 @@ The first tree, built with the tool's defaults from the placed database, gave ``
 
 The port's own driver (buf_2 in the constraints) drove 0.24 pF of wire to two roots. The tree builder balanced the register tree against its own estimate of the SRAMs' insertion delay and padded it with seven delay buffers. Repeaters every 100 um on Metal2 to Metal5 made 17 levels.
 
-Each cause was then measured alone on the same placed database, with a scratch copy of the stage that built only the register tree and read the arrivals with the constraints' own helper (slow corner, placement parasitics, SRAM clock pins left out):
+Each cause was then measured alone on the same placed database, with a scratch copy of the stage that built only the register tree and read the arrivals with the constraints' own procedure (slow corner, placement parasitics, SRAM clock pins left out):
 
 .. list-table::
    :header-rows: 1

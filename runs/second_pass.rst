@@ -1,7 +1,7 @@
 Second full pass, from a clean checkout
 =======================================
 
-The second pass ran ``make signoff`` in a fresh clone with an empty build folder, on the frozen outline (die 2483.52 x 1655.64 um) and with the fixes that the first pass called for: test-mode hold repair before global routing, a buffer at each clock gate's output, buffers for registers far from their clock branch, and the ECO on the sign-off's parasitics. The clone was made at commit 9c802db. It was brought to b2035f3 (the clock-gate buffers) before the tree stage ran, and to 70c3926 (two ECO fixes) before the ECO stage ran, and each stage ran once from the sources of that commit. Synthesis, floorplan, power grid and placement ran at 9c802db and did not change afterwards. The flow used eight threads and the sign-off twelve.
+The second pass ran ``make signoff`` in a fresh clone with an empty build folder, on the frozen outline (die 2483.52 x 1655.64 um) and with the fixes that the first pass called for: test-mode hold repair before global routing, a buffer at each clock gate's output, buffers for registers far from their clock branch, and the ECO on the sign-off's parasitics. The clone was made at commit 9c802db. It was brought to b2035f3 (the clock-gate buffers) before the tree stage ran, and to 70c3926 (two ECO fixes) before the ECO stage ran, and the results recorded here come from stages run at those commits. Earlier runs of the stages from the tree to detailed routing at 9c802db, and one ECO run at 574eba9 that stopped on a cell overlap, were discarded. Synthesis, floorplan, power grid and placement ran at 9c802db and did not change afterwards. The flow used eight threads and the sign-off twelve.
 
 Stage times: synthesis, floorplan, grid and placement 7 min, tree and repair 2 min, test-mode hold 20 s, global route with repair 12 min, detailed route with two antenna rounds 24 min, ECO (extraction by the sign-off, repair of 33 cells and 67 nets, rerouting) 14 min, sign-off of every group about an hour, most of it DRC.
 
