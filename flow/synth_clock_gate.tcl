@@ -1,5 +1,9 @@
 yosys proc
 flatten
+# Unpacked arrays arrive as memories. Mapped here, before the memory passes can widen two words into one, each
+# register keeps its RTL name (element, then bit), which the register-by-register comparison with the RTL reads.
+memory_collect
+memory_map
 opt_expr
 opt_clean
 opt_dff -nosdff
