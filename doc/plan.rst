@@ -1,7 +1,7 @@
 Implementation plan
 ===================
 
-The beam-tracking and equalizer-training engine (top module ``bte``) tracks up to 32 terminals of an E-band point-to-multipoint hub radio and retrains their equalizer taps. It is one flat block in IHP SG13G2 with a 135 MHz core clock, about 32,000 standard cells and 11 single-port SRAM macros. Its ports, registers and arithmetic are specified in :doc:`interface`. This chapter gives the structure, the clocking, the budgets and the floorplan.
+The beam-tracking and equalizer-training engine (top module ``bte``) tracks up to 32 terminals of an E-band point-to-multipoint hub radio and retrains their equalizer taps. It is one flat block in IHP SG13G2 with a 135 MHz core clock, about 62,000 standard cells at ``LAGS`` 12 and 11 single-port SRAM macros. Its ports, registers and arithmetic are specified in :doc:`interface`. This chapter gives the structure, the clocking, the budgets and the floorplan.
 
 Data flow
 ---------
@@ -127,6 +127,11 @@ Scan
 
 Every flop is a scan flop (``sg13g2_sdfrbp_1``). There are eight chains: seven in the core domain, balanced within 5%, and one in the APB domain. No chain ends on the first stage of a synchronizer. Clock gates take ``scan_en`` on their test input. The scan ports stand in the RTL, with the outputs driven low, and the chains are stitched by location after global placement.
 
+Size
+----
+
+The first plan put the block at about 32,000 standard cells. Synthesis gives 62,094 at ``LAGS`` 12 (``runs/synthesis_size.rst``), and the architecture is unchanged. The difference lies in the trainer (23,137 cells against 9,000 planned) and the monopulse unit (14,125 against 6,000), whose sixteen 24x12 and 16x12 products and eight 17x17 products are built from half adders and gates, because the library has no full-adder cell. The correlator costs about 560 cells a lag, close to the planned 650. The outline was sized from the synthesized area and frozen at RTL freeze: die 2483.52 x 1655.64 um, core 2463.36 x 1632.96 um (5,132 sites by 432 rows).
+
 Budgets
 -------
 
@@ -189,7 +194,10 @@ Each clock has one tree from its pin at the south edge. Insertion delay is at mo
 
 A buf_16 at each clock pin drives the wire to the tree's root, since the port's own driver (buf_2) is too weak for it. The tree runs on Metal4 and Metal5, whose resistance is about a quarter of Metal2's, with buf_16 repeaters at most 500 um apart and leaf clusters of eight sinks within 60 um. Each clock gate starts a branch of its own, balanced against the ungated branches by the tree builder. Where the builder gives the first buffer under a clock gate more than eight branches, copies of that buffer beside it take the further groups of eight, so that no level is added and the gate drives no extra wire.
 
-The SRAM clock pins are left out of the build, because the tree builder would balance them against an internal delay of its own and pad the register tree by about 0.9 ns. Each SRAM is then clocked from the ungated tree buffer near it whose arrival, through one to three buffers of its own, comes closest to 0.15 ns ahead of the registers' mean at the slow corner. No SRAM may arrive ahead of the earliest register. The early clock gives hold margin on the SRAM inputs and setup margin on the read path, within the skew limit. The measured tree is in ``runs/clock_tree.rst``.
+The builder balances the gated branches against the free ones coarsely, so a few leaves come out well ahead of the rest. After the build, a buf_4 is put ahead of each leaf whose earliest register is more than 0.40 ns ahead of the latest one at the slow corner, in rounds, which lifts the earliest registers by about 0.1 ns a round.
+
+The SRAM clock pins are left out of the build, because the tree builder would balance them against an internal delay of its own and pad the register tree by about 0.9 ns. Each SRAM is then clocked from the ungated tree buffer near it, through a chain of two to four buffers of its own: the first beside the tree buffer, so that the tree net carries no long wire, and the last beside the macro's pin edge, so that ``A_CLK`` sees a sharp edge and needs no later resize. The chain is aimed 0.15 ns ahead of the registers' mean at the slow corner, for hold margin on the SRAM inputs and setup margin on the reads, but never more than 0.40 ns ahead of the latest register. The skew limit of 0.6 ns is thus met with about 0.15 ns left for the difference between placement estimates and the routed tree. After routing, the timing ECO reads the sign-off's extracted parasitics and delays any SRAM or register leaf that is more than 0.45 ns ahead of the latest register by one more buf_4 ahead of its last buffer. The base revision is frozen only with a skew of 0.55 ns or less at both corners, because the interface ECO may not change the clock tree.
+The measured tree is in ``runs/clock_tree.rst``.
 
 Interface ECO
 -------------

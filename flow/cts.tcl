@@ -125,18 +125,66 @@ foreach port {clk pclk} {
   insert_buffer -net $port -buffer_cell sg13g2_buf_16 -location [list $x $y] -buffer_name ${port}_root
 }
 
-# SRAM clocks on the register tree
-# Each SRAM gets a buffer of its own at a nearby tree buffer with a free leaf place, chosen so that its clock arrives
-# about 0.15 ns ahead of the registers' mean. That gives hold margin on the SRAM inputs and setup margin on the reads,
-# and keeps the SRAM's wire off the tree net.
+# early leaves
+# The builder balances the gated branches against the free ones coarsely, so a few leaves arrive well ahead of the
+# rest (1.95 ns against a latest register at 2.63 ns in the second pass). A buf_4 ahead of such a leaf's driver delays
+# it by about 0.1 ns, in rounds, until no register is more than 0.40 ns ahead of the latest one at the slow corner.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set slow_arrivals {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  lappend slow_arrivals [dict get $corners slow]
+proc leaf_arrivals {} {
+  set latest 0.0
+  set total 0.0
+  set count 0
+  set leaves [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set arrival [dict get $corners slow]
+    set latest [expr {max($latest, $arrival)}]
+    set total [expr {$total + $arrival}]
+    incr count
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    set name [[$driver getInst] getName]
+    if {![dict exists $leaves $name] || [dict get $leaves $name] > $arrival} {
+      dict set leaves $name $arrival
+    }
+  }
+  return [list $latest [expr {$total / $count}] $leaves]
 }
-set register_mean [expr {[tcl::mathop::+ {*}$slow_arrivals] / [llength $slow_arrivals]}]
-set sram_target [expr {$register_mean - 0.15e-9}]
+set padded 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  lassign [leaf_arrivals] latest mean leaves
+  set floor [expr {$latest - 0.40e-9}]
+  set added 0
+  dict for {name arrival} $leaves {
+    if {$arrival >= $floor} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set input [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [stage_pin $name $input] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_pad_${round}_[regsub -all {[^A-Za-z0-9]+} $name _]
+    incr added
+  }
+  puts [format "cts: round %d, latest register %.3f ns, %d leaves under %.3f ns padded" $round [expr {$latest * 1e9}] \
+    $added [expr {$floor * 1e9}]]
+  incr padded $added
+  if {$added == 0} {
+    break
+  }
+}
+
+# SRAM clocks on the register tree
+# Each SRAM gets a chain of its own from a nearby tree buffer with a free leaf place: the first buffer beside the tree
+# buffer, so that the tree net carries no long wire, and the last beside the macro, so that A_CLK sees a sharp edge and
+# needs no later resize. The aim is 0.15 ns ahead of the registers' mean, for hold margin on the SRAM inputs and setup
+# margin on the reads, but never more than 0.40 ns ahead of the latest register, which holds the skew.
+estimate_parasitics -placement
+lassign [leaf_arrivals] register_latest register_mean leaves
+set sram_target [expr {max($register_mean - 0.15e-9, $register_latest - 0.40e-9)}]
+set sram_floor [expr {$register_latest - 0.45e-9}]
+puts [format "cts: registers' mean %.3f ns, latest %.3f ns, SRAM aim %.3f ns" [expr {$register_mean * 1e9}] \
+  [expr {$register_latest * 1e9}] [expr {$sram_target * 1e9}]]
 # Only buffers with no clock gate between them and the pin qualify.
 proc ungated {inst} {
   while {1} {
@@ -152,7 +200,7 @@ proc ungated {inst} {
 }
 set candidates {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || ![ungated $inst]} {
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_pad_* [$inst getName]] || ![ungated $inst]} {
     continue
   }
   set net [[$inst findITerm X] getNet]
@@ -174,8 +222,8 @@ foreach iterm $sram_clocks {
     if {$distance > 400 || [llength [$net getITerms]] > 8} {
       continue
     }
-    # about 0.12 ns in each buffer and 0.1 ns for each 500 um of wire, with up to three buffers in series
-    foreach stages {1 2 3} {
+    # about 0.12 ns in each buffer and 0.1 ns for each 500 um of wire, with two to four buffers in series
+    foreach stages {2 3 4} {
       set expected [expr {$arrival + $stages * 0.12e-9 + $distance * 0.2e-12}]
       set cost [expr {abs($expected - $sram_target)}]
       if {$cost < $best_cost} {
@@ -191,39 +239,52 @@ foreach iterm $sram_clocks {
   $iterm connect $net
   dict set sram_drivers $iterm $best
 }
+# a place just outside the macro's pin edge, in database units
+proc beside_pin {iterm} {
+  set box [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set gap [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[$box yCenter] - [$macro yMin] < [$macro yMax] - [$box yCenter]} {
+    return [list [$box xCenter] [expr {[$macro yMin] - $gap}]]
+  }
+  return [list [$box xCenter] [expr {[$macro yMax] + $gap}]]
+}
 estimate_parasitics -placement
 dict for {iterm best} $sram_drivers {
   lassign $best driver net x y arrival stages expected
   set name [[$iterm getInst] getName]
+  lassign [beside_pin $iterm] pin_x pin_y
   for {set stage 0} {$stage < $stages} {incr stage} {
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta::find_pin $name/A_CLK] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    set share [expr {double($stage) / ($stages - 1)}]
+    set cell [expr {$stage == 0 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    insert_buffer -buffer_cell $cell -load_pins [stage_pin $name A_CLK] \
+      -location [list [expr {($x + $share * ($pin_x - $x)) / double($dbu)}] [expr {($y + $share * ($pin_y - $y)) / double($dbu)}]] \
       -buffer_name clkbuf_sram_${stage}_[regsub -all {[^A-Za-z0-9]+} $name _]
   }
   puts [format "cts: %s from %s through %d buffers, %.3f ns expected" $name [$driver getName] $stages \
     [expr {$expected * 1e9}]]
 }
 
-# An SRAM that still arrives ahead of every register, or more than 0.1 ns ahead of its aim, gets one more buffer.
+# An SRAM that still arrives more than 0.45 ns ahead of the latest register, or more than 0.1 ns ahead of its aim,
+# gets one more buffer beside the macro.
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
-  set register_min 1.0
   set sram_arrivals {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set arrival [dict get $corners slow]
     if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
-      dict set sram_arrivals [get_full_name [$pin instance]] $arrival
-    } else {
-      set register_min [expr {min($register_min, $arrival)}]
+      dict set sram_arrivals [[sta::sta_to_db_pin $pin] getInst] [dict get $corners slow]
     }
   }
-  set floor [expr {max($register_min, $sram_target - 0.1e-9)}]
+  set floor [expr {max($sram_floor, $sram_target - 0.1e-9)}]
   set added 0
-  dict for {name arrival} $sram_arrivals {
+  dict for {inst arrival} $sram_arrivals {
     if {$arrival >= $floor} {
       continue
     }
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta::find_pin $name/A_CLK] \
+    set name [$inst getName]
+    lassign [beside_pin [$inst findITerm A_CLK]] pin_x pin_y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [stage_pin $name A_CLK] \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
       -buffer_name clkbuf_sram_late_${round}_[regsub -all {[^A-Za-z0-9]+} $name _]
     puts [format "cts: %s at %.3f ns, under %.3f ns, one more buffer" $name [expr {$arrival * 1e9}] [expr {$floor * 1e9}]]
     incr added

@@ -35,6 +35,18 @@ set_wire_rc -clock -layer Metal4
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_*
   sg13g2_sdfbbp_1}]
 
+# an instance pin by the database's name
+proc stage_pin {instance pin} {
+  set found [sta::find_pin $instance/$pin]
+  if {$found eq "NULL"} {
+    set found [sta::find_pin [string map {[ \\[ ] \\]} $instance]/$pin]
+  }
+  if {$found eq "NULL"} {
+    error "no pin $instance/$pin"
+  }
+  return $found
+}
+
 proc report_stage {stage} {
   report_checks -scenes slow -path_delay max -group_path_count 20 -format full -fields {slew capacitance fanout} \
     > $::reports/${stage}_setup.rpt
