@@ -205,11 +205,13 @@ module bte_lms (
   logic [47:0] filter_x;
   logic [47:0] update_x;
 
-  logic [7:0][21:0] filter_sum;
-  logic [7:0][21:0] filter_carry;
+  logic [7:0][14:0] filter_sum;
+  logic [7:0][15:0] filter_carry;
   logic [7:0]       filter_round;
-  logic [43:0] part_i;
-  logic [43:0] part_q;
+  logic [7:0][21:0] lane_sum;
+  logic [7:0][21:0] lane_carry;
+  logic [35:0] part_i;
+  logic [35:0] part_q;
   logic [21:0] accumulator_i;
   logic [21:0] accumulator_q;
   logic [1:0]  desired;
@@ -218,16 +220,16 @@ module bte_lms (
   logic [15:0] applied_i;
   logic [15:0] applied_q;
 
-  logic [7:0][19:0] update_sum;
+  logic [7:0][18:0] update_sum;
   logic [7:0][19:0] update_carry;
   logic [7:0][7:0]  update_low;
   logic [7:0]       update_low_carry;
   logic [7:0][28:0] update_term;
-  logic [3:0][14:0] update_high_sum;
-  logic [3:0][14:0] update_high_carry;
+  logic [3:0][12:0] update_high_sum;
+  logic [3:0][13:0] update_high_carry;
   logic [3:0]       update_middle_carry;
-  logic [3:0][14:0] high_sum;
-  logic [3:0][14:0] high_carry;
+  logic [3:0][12:0] high_sum;
+  logic [3:0][13:0] high_carry;
   logic [3:0]       middle_carry;
   logic [95:0] partial_pair;
   logic [95:0] updated_pair;
@@ -503,7 +505,9 @@ module bte_lms (
     end
   end
 
-  // filter products, rounded by 2^19 in the constant row
+  // filter products, rounded by 2^19 in the constant row. Above bit 34 the
+  // constant row fixes the sum to ones and the carry to zeros, so those bits
+  // are not held.
   always_ff @(posedge pipe_clock) begin
     for (int lane = 0; lane < 8; lane++) begin
       logic [23:0] tap;
@@ -524,34 +528,46 @@ module bte_lms (
       endcase
       product = booth_product(tap, symbol, 24, 42'd1 << 19);
       low_sum = {1'b0, product[19:0]} + {1'b0, product[61:42]};
-      filter_sum[lane] <= product[41:20];
-      filter_carry[lane] <= product[83:62];
+      filter_sum[lane] <= product[34:20];
+      filter_carry[lane] <= product[77:62];
       filter_round[lane] <= low_sum[20];
     end
   end
 
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_sum[lane] = {7'h7f, filter_sum[lane]};
+      lane_carry[lane] = {6'd0, filter_carry[lane]};
+    end
+  end
+
   // filter partial sums, y_i = p0 - p1 + p4 - p5 and y_q = p2 + p3 + p6 + p7,
-  // where the two ones injected last complete the negations
+  // where the two ones injected last complete the negations. The sum's bits 18
+  // to 21 are always ones and the top three carries zeros, so only the low 18
+  // bits of each are held.
   always_ff @(posedge pipe_clock) begin
     logic [43:0] first;
     logic [43:0] second;
     logic [43:0] third;
     logic [43:0] fourth;
     logic [43:0] fifth;
+    logic [43:0] last;
 
-    first = compress(filter_sum[0], filter_carry[0], filter_sum[4], filter_round[0]);
-    second = compress(filter_carry[4], ~filter_sum[1], ~filter_carry[1], filter_round[4]);
+    first = compress(lane_sum[0], lane_carry[0], lane_sum[4], filter_round[0]);
+    second = compress(lane_carry[4], ~lane_sum[1], ~lane_carry[1], filter_round[4]);
     third = compress(first[21:0], first[43:22], second[21:0], !filter_round[1]);
-    fourth = compress(second[43:22], ~filter_sum[5], ~filter_carry[5], !filter_round[5]);
+    fourth = compress(second[43:22], ~lane_sum[5], ~lane_carry[5], !filter_round[5]);
     fifth = compress(third[21:0], third[43:22], fourth[21:0], 1'b1);
-    part_i <= compress(fifth[21:0], fifth[43:22], fourth[43:22], 1'b1);
+    last = compress(fifth[21:0], fifth[43:22], fourth[43:22], 1'b1);
+    part_i <= {last[40:23], last[17:0]};
 
-    first = compress(filter_sum[2], filter_carry[2], filter_sum[3], filter_round[2]);
-    second = compress(filter_carry[3], filter_sum[6], filter_carry[6], filter_round[3]);
+    first = compress(lane_sum[2], lane_carry[2], lane_sum[3], filter_round[2]);
+    second = compress(lane_carry[3], lane_sum[6], lane_carry[6], filter_round[3]);
     third = compress(first[21:0], first[43:22], second[21:0], filter_round[6]);
-    fourth = compress(second[43:22], filter_sum[7], filter_carry[7], filter_round[7]);
+    fourth = compress(second[43:22], lane_sum[7], lane_carry[7], filter_round[7]);
     fifth = compress(third[21:0], third[43:22], fourth[21:0], 1'b0);
-    part_q <= compress(fifth[21:0], fifth[43:22], fourth[43:22], 1'b0);
+    last = compress(fifth[21:0], fifth[43:22], fourth[43:22], 1'b0);
+    part_q <= {last[40:23], last[17:0]};
   end
 
   // accumulation over the eight pairs of a pass
@@ -560,8 +576,8 @@ module bte_lms (
     logic [21:0] base_q;
     base_i = (slot == 3'd2) ? 22'd0 : accumulator_i;
     base_q = (slot == 3'd2) ? 22'd0 : accumulator_q;
-    accumulator_i <= base_i + part_i[21:0] + part_i[43:22];
-    accumulator_q <= base_q + part_q[21:0] + part_q[43:22];
+    accumulator_i <= base_i + {4'hf, part_i[17:0]} + {3'd0, part_i[35:18], 1'b1};
+    accumulator_q <= base_q + {4'hf, part_q[17:0]} + {3'd0, part_q[35:18], 1'b0};
   end
 
   // error of the pass just completed
@@ -606,7 +622,9 @@ module bte_lms (
     end
   end
 
-  // update products
+  // update products. Bit 27 of the sum row is always one. It is folded into
+  // the carry row as an inverted top bit, so that the reset state still reads
+  // as a zero product.
   always_ff @(posedge pipe_clock or negedge rst_n) begin
     if (!rst_n) begin
       update_sum <= '0;
@@ -635,8 +653,8 @@ module bte_lms (
         low = {1'b0, product[7:0]} + {1'b0, product[49:42]};
         update_low[lane] <= low[7:0];
         update_low_carry[lane] <= low[8];
-        update_sum[lane] <= product[27:8];
-        update_carry[lane] <= product[69:50];
+        update_sum[lane] <= product[26:8];
+        update_carry[lane] <= product[69:50] ^ 20'h80000;
       end
     end
   end
@@ -648,7 +666,7 @@ module bte_lms (
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
         logic [19:0] high;
-        high = update_sum[lane] + update_carry[lane] + 20'(update_low_carry[lane]);
+        high = 20'(update_sum[lane]) + update_carry[lane] + 20'(update_low_carry[lane]);
         update_term[lane] <= $signed({high, update_low[lane], 1'b0}) >>> shift;
       end
     end
@@ -656,24 +674,26 @@ module bte_lms (
 
   // tap update over ring positions 3 and 4, low half first. The terms are
   // zero whenever no update applies, so the ring then passes taps unchanged.
+  // All three rows are sign copies above bit 27, so the carry-save words stop
+  // there and are sign-extended when they are resolved.
   always_comb begin
     for (int part = 0; part < 4; part++) begin
       logic [28:0] first_update;
       logic [28:0] second_update;
-      logic [29:0] weight;
-      logic [29:0] first_term;
-      logic [29:0] second_term;
+      logic [27:0] weight;
+      logic [27:0] first_term;
+      logic [27:0] second_term;
       logic        first_round;
       logic        second_round;
-      logic [29:0] sum;
-      logic [29:0] majority;
+      logic [27:0] sum;
+      logic [27:0] majority;
       logic [15:0] low;
       // whole words first, as icarus cannot select bits of a variable index
       first_update = update_term[2*part];
       second_update = update_term[2*part+1];
-      weight = 30'($signed(ring[2][24*part+:24]));
-      first_term = 30'($signed(first_update[28:1]));
-      second_term = 30'($signed(second_update[28:1]));
+      weight = 28'($signed(ring[2][24*part+:24]));
+      first_term = first_update[28:1];
+      second_term = second_update[28:1];
       first_round = first_update[0];
       second_round = second_update[0];
       // u_q subtracts its second product
@@ -685,8 +705,8 @@ module bte_lms (
       majority = (weight & first_term) | (weight & second_term) | (first_term & second_term);
       low = {1'b0, sum[14:0]} + {1'b0, majority[13:0], first_round} + 16'(second_round);
       partial_pair[24*part+:24] = {ring[2][24*part+15+:9], low[14:0]};
-      high_sum[part] = sum[29:15];
-      high_carry[part] = majority[28:14];
+      high_sum[part] = sum[27:15];
+      high_carry[part] = majority[27:14];
       middle_carry[part] = low[15];
     end
   end
@@ -700,7 +720,7 @@ module bte_lms (
   always_comb begin
     for (int part = 0; part < 4; part++) begin
       logic [14:0] high;
-      high = update_high_sum[part] + update_high_carry[part] + 15'(update_middle_carry[part]);
+      high = 15'($signed(update_high_sum[part])) + 15'($signed(update_high_carry[part])) + 15'(update_middle_carry[part]);
       updated_pair[24*part+:24] = saturate24({high, ring[3][24*part+:15]});
     end
   end
