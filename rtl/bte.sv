@@ -88,6 +88,7 @@ module bte #(
   logic         mono_rd_axis;
   logic [7:0]   mono_rd_addr;
   logic         mono_rd_grant;
+  logic         mono_rd_data_axis;
   logic [63:0]  mono_rd_data_a;
   logic [63:0]  mono_rd_data_b;
 
@@ -299,52 +300,54 @@ module bte #(
   );
 
   bte_beam_banks beam_banks (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .bank_wr_valid  (bank_wr_valid),
-    .bank_wr_bank   (bank_wr_bank),
-    .bank_wr_addr   (bank_wr_addr),
-    .bank_wr_data   (bank_wr_data),
-    .mono_rd_valid  (mono_rd_valid),
-    .mono_rd_axis   (mono_rd_axis),
-    .mono_rd_addr   (mono_rd_addr),
-    .mono_rd_grant  (mono_rd_grant),
-    .mono_rd_data_a (mono_rd_data_a),
-    .mono_rd_data_b (mono_rd_data_b),
-    .win_req        (bank_win_req),
-    .win_bank       (bank_win_bank),
-    .win_addr       (bank_win_addr),
-    .win_done       (bank_win_done),
-    .win_rdata      (bank_win_rdata)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .bank_wr_valid     (bank_wr_valid),
+    .bank_wr_bank      (bank_wr_bank),
+    .bank_wr_addr      (bank_wr_addr),
+    .bank_wr_data      (bank_wr_data),
+    .mono_rd_valid     (mono_rd_valid),
+    .mono_rd_axis      (mono_rd_axis),
+    .mono_rd_addr      (mono_rd_addr),
+    .mono_rd_grant     (mono_rd_grant),
+    .mono_rd_data_axis (mono_rd_data_axis),
+    .mono_rd_data_a    (mono_rd_data_a),
+    .mono_rd_data_b    (mono_rd_data_b),
+    .win_req           (bank_win_req),
+    .win_bank          (bank_win_bank),
+    .win_addr          (bank_win_addr),
+    .win_done          (bank_win_done),
+    .win_rdata         (bank_win_rdata)
   );
 
   bte_monopulse #(
     .LAGS (LAGS)
   ) monopulse (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .enable         (enable),
-    .block_done     (block_done),
-    .block_term     (block_term),
-    .block_beam     (block_beam),
-    .mono_rd_valid  (mono_rd_valid),
-    .mono_rd_axis   (mono_rd_axis),
-    .mono_rd_addr   (mono_rd_addr),
-    .mono_rd_grant  (mono_rd_grant),
-    .mono_rd_data_a (mono_rd_data_a),
-    .mono_rd_data_b (mono_rd_data_b),
-    .win_req        (recip_win_req),
-    .win_write      (recip_win_write),
-    .win_addr       (recip_win_addr),
-    .win_wdata      (recip_win_wdata),
-    .win_done       (recip_win_done),
-    .win_rdata      (recip_win_rdata),
-    .err_valid      (err_valid),
-    .err_ready      (err_ready),
-    .err_term       (err_term),
-    .err_az         (err_az),
-    .err_el         (err_el),
-    .busy           (mono_busy)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .enable            (enable),
+    .block_done        (block_done),
+    .block_term        (block_term),
+    .block_beam        (block_beam),
+    .mono_rd_valid     (mono_rd_valid),
+    .mono_rd_axis      (mono_rd_axis),
+    .mono_rd_addr      (mono_rd_addr),
+    .mono_rd_grant     (mono_rd_grant),
+    .mono_rd_data_axis (mono_rd_data_axis),
+    .mono_rd_data_a    (mono_rd_data_a),
+    .mono_rd_data_b    (mono_rd_data_b),
+    .win_req           (recip_win_req),
+    .win_write         (recip_win_write),
+    .win_addr          (recip_win_addr),
+    .win_wdata         (recip_win_wdata),
+    .win_done          (recip_win_done),
+    .win_rdata         (recip_win_rdata),
+    .err_valid         (err_valid),
+    .err_ready         (err_ready),
+    .err_term          (err_term),
+    .err_az            (err_az),
+    .err_el            (err_el),
+    .busy              (mono_busy)
   );
 
   bte_angle_loop angle_loop (

@@ -9,6 +9,7 @@ module bte_beam_banks (
   input  logic        mono_rd_axis,
   input  logic [7:0]  mono_rd_addr,
   output logic        mono_rd_grant,
+  output logic        mono_rd_data_axis,
   output logic [63:0] mono_rd_data_a,
   output logic [63:0] mono_rd_data_b,
   input  logic        win_req,
@@ -71,6 +72,7 @@ module bte_beam_banks (
     mono_axis_delay <= {mono_axis_delay[0], mono_rd_axis};
   end
 
+  assign mono_rd_data_axis = mono_axis_delay[1];
   assign mono_rd_data_a = mono_axis_delay[1] ? bank_rdata[2] : bank_rdata[0];
   assign mono_rd_data_b = mono_axis_delay[1] ? bank_rdata[3] : bank_rdata[1];
 

@@ -13,6 +13,7 @@ module bte_monopulse #(
   output logic        mono_rd_axis,
   output logic [7:0]  mono_rd_addr,
   input  logic        mono_rd_grant,
+  input  logic        mono_rd_data_axis,
   input  logic [63:0] mono_rd_data_a,
   input  logic [63:0] mono_rd_data_b,
 
@@ -183,7 +184,6 @@ module bte_monopulse #(
   logic [2:0] read_word;
   logic       read_taken;
   logic [1:0] return_valid;
-  logic [1:0] return_axis;
   logic [1:0] return_first;
   logic [1:0] return_last;
 
@@ -222,7 +222,6 @@ module bte_monopulse #(
   end
 
   always_ff @(posedge clk) begin
-    return_axis <= {return_axis[0], read_axis};
     return_first <= {return_first[0], read_word == 3'd0};
     return_last <= {return_last[0], read_word == 3'(WORDS - 1)};
   end
@@ -297,9 +296,7 @@ module bte_monopulse #(
   logic [4:1]            stage_zero;
   logic [SHIFT_BITS-1:0] stage_shift [1:4];
   logic                  sum_ready;
-  logic                  sum_axis;
   logic                  total_ready;
-  logic                  total_axis;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -318,14 +315,12 @@ module bte_monopulse #(
   always_ff @(posedge clk) begin
     stage_first <= {stage_first[1], return_first[1]};
     stage_last <= {stage_last[1], return_last[1]};
-    stage_axis <= {stage_axis[3:1], issue ? issue_axis : return_axis[1]};
+    stage_axis <= {stage_axis[3:1], issue ? issue_axis : mono_rd_data_axis};
     stage_zero <= {stage_zero[3:1], axis_zero[issue_axis]};
     stage_shift[1] <= axis_shift[issue_axis];
     stage_shift[2] <= stage_shift[1];
     stage_shift[3] <= stage_shift[2];
     stage_shift[4] <= stage_shift[3];
-    sum_axis <= stage_axis[2];
-    total_axis <= sum_axis;
   end
 
   // multipliers, first stage to carry-save form
@@ -513,10 +508,10 @@ module bte_monopulse #(
 
   always_ff @(posedge clk) begin
     if (total_ready) begin
-      axis_numerator[total_axis] <= numerator_total;
-      axis_shift[total_axis] <= leading_one + SHIFT_BITS'(2);
-      axis_zero[total_axis] <= denominator_total == '0;
-      lookup_axis <= total_axis;
+      axis_numerator[stage_axis[4]] <= numerator_total;
+      axis_shift[stage_axis[4]] <= leading_one + SHIFT_BITS'(2);
+      axis_zero[stage_axis[4]] <= denominator_total == '0;
+      lookup_axis <= stage_axis[4];
       lookup_address <= table_index;
     end
   end
