@@ -118,7 +118,7 @@ A block is 64 beats (128 symbols, index n = 0 to 127) of one tag, the pair (``pi
 * A beat with another tag cuts the open block short and opens a new block as its beat 0. The cut block is discarded and ``CUT_COUNT`` counts it.
 * Clearing ``CTRL.ENABLE`` discards an open block without counting it.
 
-While ``CTRL.ENABLE`` is 0 no new block is taken. Monopulse requests and steering commands already made are completed and delivered, and a retrain in progress runs to its write-back. Tap updates, ``TAP_RESEND`` requests included, stay queued and are sent once ``CTRL.ENABLE`` is set again, so a finished retrain waits for its write-back until then.
+While ``CTRL.ENABLE`` is 0 no new block is taken. Monopulse requests and steering commands already made are completed and delivered, and a retrain in progress runs to its write-back. Tap updates, ``TAP_RESEND`` requests included, stay queued and are sent once ``CTRL.ENABLE`` is set again. A retrain that finishes meanwhile writes its taps back and sets its ``TAP_VALID`` bit at once, and only its tap update waits.
 
 Blocks with a reserved beam code are framed like the others and then discarded.
 

@@ -308,6 +308,7 @@ class Engine:
         self.group_flags = set()
         self.group_first = None
         self.queue.clear()
+        self.held_resends = set()
         self.last_block = {}
         for retrain_entry in self.in_flight:
             term = retrain_entry["term"]
@@ -329,18 +330,23 @@ class Engine:
             return (old & ~mask | data & mask) & 0xFFFFFFFF
 
         if address == CTRL:
+            enabled = self.enable
             self.enable = merged(self.enable) & 1
             if not self.enable:
                 self.open_tag = None
                 self.open_beats = []
                 self.clear_group()
+            elif not enabled:
+                self.release(time)
         elif address == LOOP_GAIN:
             self.gain = merged(self.gain)
         elif address == LMS_STEP:
             self.step = merged(self.step) & 0x1F
         elif address == TAP_RESEND:
-            if strobe & 1:
+            if strobe & 1 and self.enable:
                 self.resend(data & 0x1F, time)
+            elif strobe & 1:
+                self.held_resends.add(data & 0x1F)
         elif PATTERN <= address < PATTERN + 32:
             index = (address - PATTERN) // 4
             self.pattern[index] = merged(self.pattern[index])
@@ -558,3 +564,9 @@ class Engine:
         entry = {"term": term, "taps": taps, "block": None, "resend": True, "block_time": None, "old": None}
         self.updates.insert(position, entry)
         return entry
+
+    # requests made while disabled wait in the send mask, so each terminal is sent once, lowest first
+    def release(self, time):
+        for term in sorted(self.held_resends):
+            self.resend(term, time)["ordered"] = True
+        self.held_resends = set()

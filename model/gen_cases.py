@@ -10,7 +10,7 @@ from bte_model import (  # noqa: E402
     ANGLE_VALID, ANGLE_WINDOW, BANK_WINDOW, BLOCK_BEATS, BORESIGHT, CENTRE, CTRL, CUT_COUNT, DOWN, DROP_COUNT,
     LAGS, LATE_COUNT, LEFT, LMS_STEP, LOOP_GAIN, OFFSET_BEAMS, PATTERN, RECIP_WINDOW, RETRAIN_BOUND, RETRAIN_MIN,
     RIGHT, STATUS, SYMBOLS, TAP_RESEND, TAP_VALID, TAP_WINDOW, TERMINALS, UP, Engine, command_of, elapsed,
-    pack_beat, pilot_symbols, reciprocal_table, retrain, rounded_taps, signed, tap_beat, unit_taps,
+    pack_beat, pilot_symbols, reciprocal_table, retrain, rounded_taps, signed, tap_beat,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -29,6 +29,11 @@ IF_MATCHED = 4
 IF_DEAD = 8
 UNTIMED = 16
 NONE = 0xFFF
+
+# trainer timing measured on the RTL: a retrain on an idle trainer ends 1,082 cycles after its block,
+# and retrains back to back end 1,059 cycles apart
+ISOLATED_RETRAIN = 1082
+RETRAIN_SERVICE = 1059
 
 
 # pilot scene
@@ -130,7 +135,7 @@ class Case:
             if id(entry) in self.known:
                 continue
             self.known.add(id(entry))
-            entry.setdefault("flags", LOOSE if entry["resend"] else 0)
+            entry.setdefault("flags", LOOSE if entry["resend"] and not entry.get("ordered") else 0)
             entry.setdefault("epoch", self.epoch)
             entry["time"] = tuple(self.time)
 
@@ -180,6 +185,17 @@ class Case:
         self.op("d %02x %x" % (term, blocks))
         self.advance(blocks * BLOCK_BEATS)
 
+    def send_dropped(self, term, beats):
+        def drop(*arguments):
+            self.engine.drop_count += 1
+
+        self.engine.boresight_hook = drop
+        self.send(term, BORESIGHT, beats)
+        self.engine.boresight_hook = None
+
+    def last_block(self):
+        return self.engine.block_count - 1
+
     def block(self, term, beam, gain=None, noise=NOISE):
         if gain is None:
             gain = self.scene.gain(term, beam, self.steer(term))
@@ -204,15 +220,8 @@ class Case:
 
     def write(self, address, data, strobe=0xF):
         self.settle_resets()
-        before = list(self.engine.updates)
         error = self.engine.apb_write(address, data, strobe, self.access_window())
         self.op("w %04x %08x %x %x" % (address, data, strobe, error))
-
-        # whether a resend asked for while disabled is kept for later is not specified
-        if not self.engine.enable:
-            for entry in self.engine.updates:
-                if all(entry is not other for other in before):
-                    entry["flags"] |= OPTIONAL
 
     def read(self, address, expect=None, mask=0xFFFFFFFF):
         self.settle_resets()
@@ -224,6 +233,11 @@ class Case:
             mask = 0
         self.access_window()
         self.op("r %04x %08x %08x %x" % (address, value & mask, mask, error))
+
+    def status(self, value, mask=0xFFFFFFFF, unit=0, block=NONE):
+        self.settle_resets()
+        self.access_window()
+        self.op("k %08x %08x %x %03x" % (value, mask, unit, block))
 
     def parity(self, odd):
         if self.accesses % 2 != odd:
@@ -316,6 +330,9 @@ class Case:
         self.op("v 1 %x %x" % (blocks, least))
         self.advance(8, 60)
 
+    def check_phases(self):
+        self.op("p")
+
     def figures(self):
         self.settle_resets()
         self.op("g")
@@ -325,7 +342,7 @@ class Case:
         for address in (CTRL, LOOP_GAIN, LMS_STEP, TAP_RESEND, ANGLE_VALID, TAP_VALID, CUT_COUNT, DROP_COUNT,
                         LATE_COUNT):
             self.read(address)
-        self.read(STATUS, 0, 0xF0F)
+        self.read(STATUS, 0)
         for index in range(8):
             self.read(PATTERN + 4 * index)
 
@@ -343,7 +360,7 @@ def write_case(case):
     # one file per run, read by the bench from the top:
     #   n TERM AZ_EL BLOCK FLAGS EPOCH REF                    expected steering command (az in [31:16], el in [15:0])
     #   u TERM BLOCK FLAGS EPOCH REF TAP0 .. TAP15 [REPEAT]   expected tap update (tap_data of each beat),
-    #                                                          REPEAT entries alike (default 1)
+    #                                                          matching up to REPEAT updates (default 1)
     #   all n and u lines come first; then the script, one operation a line:
     #   b TERM BEAM COUNT MARK, then COUNT data lines         beats on consecutive cycles; MARK = block id + 1 of
     #                                                          the block that the last beat completes, else 0
@@ -367,6 +384,12 @@ def write_case(case):
     #   v KIND BLOCKS LEAST                                   0: LATE_COUNT against the late updates seen;
     #                                                          1: DROP_COUNT + retrain updates == BLOCKS, and
     #                                                          DROP_COUNT >= LEAST
+    #   k VALUE MASK UNIT BLOCK                               STATUS read, (prdata & MASK) == VALUE; UNIT 1: it
+    #                                                          must fall between the monopulse request after BLOCK
+    #                                                          and its command, and show bit 0 or 1; UNIT 2: it
+    #                                                          must fall inside a run of tap updates, and show bit 3
+    #   p                                                     check the capture burst phases and the trainer's
+    #                                                          back-to-back interval
     #   g                                                     print the figures
     # numbers are hex. FLAGS: 1 optional, 2 loose (outside the global order), 4 only if REF matched, 8 only if
     # REF did not, 16 a retrain of an untracked block (counted as a retrain, no latency). BLOCK and REF are fff
@@ -376,7 +399,7 @@ def write_case(case):
     position = 0
     for entry in commands + updates:
         index[id(entry)] = position
-        position += entry.get("repeat", 1)
+        position += 1
     lines = [HEADER]
     for entry in commands:
         lines.append("n %02x %08x %03x %x %x %03x\n" % (entry["term"], entry["values"][0], entry["block"],
@@ -412,7 +435,7 @@ def workload():
     case.read(CUT_COUNT)
     case.read(DROP_COUNT)
     case.read(LATE_COUNT)
-    case.read(STATUS, 0, 0xF0F)
+    case.read(STATUS, 0)
     case.figures()
     return case
 
@@ -421,11 +444,39 @@ def burst():
     case = Case("burst", 202)
     case.init()
 
-    # DROP_COUNT past bit 12
-    drop_blocks = 4608
+    # each capture burst lands 650 cycles before the end of the retrain two blocks earlier, which
+    # replays the same memory. The spacing of 1,060 cycles moves it one cycle later in the trainer's
+    # 16-cycle word each time, and the one extra cycle halfway gives each memory all 16 phases.
+    sweep = 2 + 2 * 16
+    case.send(0, BORESIGHT, case.block(0, BORESIGHT))
+    case.send(1, BORESIGHT, case.block(1, BORESIGHT))
+    case.idle(BLOCK_BEATS - 1 + ISOLATED_RETRAIN - 650 - 2 * BLOCK_BEATS)
+    for index in range(2, sweep):
+        if index > 2:
+            case.idle(RETRAIN_SERVICE + 1 + (index == 18) - BLOCK_BEATS)
+        case.send(index % 8, BORESIGHT, case.block(index % 8, BORESIGHT))
+    case.status(0x0304)
+    case.wait()
+    case.check_late()
+    case.write(LATE_COUNT, 0)
+
+    # all eight slots in use, so the ninth block is dropped
+    case.status(0)
+    for term in range(8, 16):
+        case.send(term, BORESIGHT, case.block(term, BORESIGHT))
+    case.send_dropped(16, case.block(16, BORESIGHT))
+    case.status(0x0804)
+    case.read(DROP_COUNT, 1)
+    case.wait()
+    case.status(0)
+    case.check_late()
+
+    # DROP_COUNT past bit 13
+    tracked = sweep + 9
+    drop_blocks = 8760
     case.drop_burst(TERMINALS - 1, drop_blocks)
     case.wait(3000)
-    case.check_drops(drop_blocks, 4096)
+    case.check_drops(tracked + drop_blocks, 1 << 13)
 
     # the burst's retrains queue behind full slots and finish late, and their blocks are not tracked
     case.write(LATE_COUNT, 0)
@@ -438,6 +489,7 @@ def burst():
         current.append((term, samples, block))
 
     case.engine.boresight_hook = capture
+    start = {term: case.engine.start_taps(term) for term in range(TERMINALS)}
     gaps = numpy.random.default_rng(7).integers(0, 16, TERMINALS)
     for frame in range(2):
         current.clear()
@@ -452,19 +504,20 @@ def burst():
     pilot = pilot_symbols(case.scene.pattern)
     first = {}
     for term, samples, block in frames[0]:
-        taps = retrain(samples, pilot, unit_taps(), STEP)[0]
+        taps = retrain(samples, pilot, start[term], STEP)[0]
         entry = {"term": term, "taps": rounded_taps(taps), "block": block, "resend": False, "flags": OPTIONAL,
                  "epoch": base, "trained": taps}
         first[term] = entry
         case.engine.updates.append(entry)
     for term, samples, block in frames[1]:
-        for start, flags in ((first[term]["trained"], IF_MATCHED), (unit_taps(), IF_DEAD)):
-            taps = retrain(samples, pilot, start, STEP)[0]
+        for taps_before, flags in ((first[term]["trained"], IF_MATCHED), (start[term], IF_DEAD)):
+            taps = retrain(samples, pilot, taps_before, STEP)[0]
             case.engine.updates.append({"term": term, "taps": rounded_taps(taps), "block": block, "resend": False,
                                         "flags": OPTIONAL | flags, "epoch": base + 1, "ref": first[term]})
-    case.check_drops(drop_blocks + 2 * TERMINALS)
+    case.check_drops(tracked + drop_blocks + 2 * TERMINALS)
     case.check_late()
     case.read(CUT_COUNT)
+    case.check_phases()
     return case
 
 
@@ -538,6 +591,40 @@ def lost_dwell():
     case.wait()
     case.read(CUT_COUNT, 1)
     case.read(ANGLE_VALID)
+
+    # clearing ENABLE with a retrain, a monopulse request and an open block in flight. The command is
+    # still sent, and the update waits until ENABLE is set again.
+    case.group(12)
+    for beam in OFFSET_BEAMS:
+        case.send(13, beam, case.block(13, beam))
+    case.send(14, LEFT, case.block(14, LEFT)[:20])
+    held = [entry for entry in case.engine.in_flight if entry["term"] == 12]
+    case.write(CTRL, 0)
+    for entry in held:
+        entry["epoch"] = case.epoch + 1
+    case.wait(1300)
+
+    # whether a held retrain writes back before ENABLE is set again is left open, so bit 12 of
+    # TAP_VALID and the trainer and sender bits of STATUS are not checked here
+    case.status(0, 0xFFFFFFF3)
+    case.read(TAP_VALID, case.engine.tap_valid, 0xFFFFFFFF & ~(1 << 12))
+    case.read(ANGLE_VALID)
+    case.read(CUT_COUNT, 1)
+    case.write(CTRL, 1)
+    case.wait()
+    case.read(TAP_VALID)
+    case.check_late()
+
+    # an open boresight block discarded by the clear frees its slot
+    case.send(15, BORESIGHT, case.block(15, BORESIGHT)[:30])
+    case.write(CTRL, 0)
+    case.status(0)
+    case.write(CTRL, 1)
+    case.send(15, BORESIGHT, case.block(15, BORESIGHT))
+    case.status(0x0104)
+    case.wait()
+    case.read(CUT_COUNT, 1)
+    case.read(DROP_COUNT, 0)
     return case
 
 
@@ -664,6 +751,26 @@ def steer_stall():
     case.wait()
     for offset in range(4):
         case.read(ANGLE_WINDOW + 10 * 16 + 4 * offset)
+
+    # full-scale errors at full gain bring both rates to their limits after 257 updates
+    rails = [(1 << 31) - 1, -(1 << 31)]
+    updates = 0
+    while [case.engine.stored_state(10, axis)[1] for axis in (0, 1)] != rails:
+        case.group(10, boresight=False, gains=saturating)
+        case.idle(20)
+        updates += 1
+        assert updates < 300
+    case.group(10, boresight=False, gains=saturating)
+    case.wait()
+    for offset in range(4):
+        case.read(ANGLE_WINDOW + 10 * 16 + 4 * offset)
+    reverse = {LEFT: -0.6, RIGHT: 1.0, UP: 1.0, DOWN: -0.6}
+    for _ in range(2):
+        case.group(10, boresight=False, gains=reverse)
+        case.idle(20)
+    case.wait()
+    for offset in range(4):
+        case.read(ANGLE_WINDOW + 10 * 16 + 4 * offset)
     return case
 
 
@@ -702,6 +809,14 @@ def tap_resend():
                and other["epoch"] == case.epoch for other in case.engine.updates):
             entry["flags"] |= 1
     case.wait(300)
+
+    # requests held by a clear ENABLE merge, then go out lowest terminal first
+    case.write(CTRL, 0)
+    for term in (11, 7, 10, 7, 31, 11, 3, 7, 10, 0, 5, 20):
+        case.write(TAP_RESEND, term)
+    case.write(CTRL, 1)
+    case.status(0x8, unit=2)
+    case.wait()
 
     # step sizes at the edges
     for step, term in ((0, 12), (31, 12), (4, 13), (1, 14)):
@@ -780,8 +895,11 @@ def apb_access():
     case.wait()
     case.init()
     for term in range(4):
-        case.group(term)
-        case.read(STATUS, 0x4, 0x4)
+        case.group(term, boresight=False)
+        case.idle(14)
+        case.status(0, 0xFFFFFFFC, 1, case.last_block())
+        case.send(term, BORESIGHT, case.block(term, BORESIGHT))
+        case.status(0x0104)
         case.idle(1100)
     case.wait()
 
@@ -808,7 +926,7 @@ def apb_access():
         case.read(address, 0)
     case.read(ANGLE_VALID, 0xF)
     case.read(TAP_VALID, 0xF)
-    case.read(STATUS, 0, 0xF0F)
+    case.read(STATUS, 0)
     return case
 
 
@@ -1028,12 +1146,11 @@ def timing_edges():
     case = Case("timing_edges", 1313)
     case.init()
 
-    # an idle trainer finishes a retrain 1,082 cycles after its block and then takes one every 1,059
-    # cycles, so after two blocks back to back each gap of 1,058 cycles adds one cycle of latency
-    isolated = 1082
-    service = 1059
-    backlog = isolated + service - BLOCK_BEATS
-    gaps = [BLOCK_BEATS, BLOCK_BEATS, backlog + service - (RETRAIN_BOUND - 6)] + [service - 1] * 12
+    # after two blocks back to back, each gap one cycle shorter than the back-to-back interval adds
+    # one cycle of latency
+    backlog = ISOLATED_RETRAIN + RETRAIN_SERVICE - BLOCK_BEATS
+    gaps = [BLOCK_BEATS, BLOCK_BEATS, backlog + RETRAIN_SERVICE - (RETRAIN_BOUND - 6)]
+    gaps += [RETRAIN_SERVICE - 1] * 12
     for index, gap in enumerate(gaps):
         term = index % 8
         beats = case.block(term, BORESIGHT)
