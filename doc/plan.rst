@@ -120,6 +120,53 @@ The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0), ``capture`` (``test
 
 The only data crossing is the APB access path. The slave holds the access (address, data, strobes, direction) in ``pclk`` registers and toggles a request, which reaches ``clk`` through three synchronizer stages. The core domain serves the access, holds its response, and toggles an acknowledge, which returns through three stages. Each domain sees the other's reset through a plain two-stage synchronizer of its own clock and uses it as a synchronous clear of the handshake, so a reset of one side neither replays nor invents an access and never disturbs the running side between its clock edges.
 
+Each domain's reset is asserted asynchronously and released by a two-stage synchronizer on its own clock, ``core_reset`` on ``clk`` and ``apb_reset`` on ``pclk``. In capture and shift a multiplexer after the second stage passes the port's reset through. The core reset reaches 2,248 reset pins and the APB reset 44, and every other flop has its reset pin tied high.
+
+A stage between placement and the clock tree replaces the fanout buffers of placement repair with a balanced tree. The synchronizer, its multiplexer and a buf_16 root are placed at the centroid of the reset pins, and a buf_16 at the port drives the raw reset to them. The pins are split by recursive bisection into groups of at most eight, the library's fanout limit, with a buffer at each group's centroid, and the buffers are grouped the same way up to the root. The core reset thus gets four levels (8\ :sup:`3` < 2,248 <= 8\ :sup:`4`) and the APB reset two.
+
+A reset pin loads 5.2 fF, and wire on Metal2 and Metal3 is about 0.17 to 0.18 fF/um. Over the core the groups of the lower three levels span about 120, 330 and 900 um and the root spans the whole core, which gives nets of about 90, 320, 900 and 1,500 um. A leaf carries 0.06 to 0.17 pF, which a buf_8 drives easily. The upper nets carry 0.15 to 0.45 pF over up to a millimetre, where the wire's resistance adds to the driver's, so they get buf_16. Slew is held to at most 0.5 ns at the slow corner, a fifth of the Liberty limit. Recovery is checked against the capturing register's clock, and the synchronizer is clocked from the same tree, so the reset path has the period less uncertainty, recovery time and skew, about 7.41 - 0.22 - 0.25 - 0.6 = 6.3 ns. The tree uses 1.25 ns of it, and 1.9 ns with the synchronizer and multiplexer. Its nets carry no dont_touch, since their margins keep repair away from them and routing may still need to add antenna diodes to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Cell
+     - Loads each
+     - Mean net length (um)
+   * - Core root
+     - 1
+     - buf_16
+     - 5
+     - 1,525
+   * - Core level 1
+     - 5
+     - buf_16
+     - 7 to 8
+     - 910
+   * - Core level 2
+     - 36
+     - buf_16
+     - 7 to 8
+     - 320
+   * - Core leaves
+     - 281
+     - buf_8
+     - 8
+     - 92
+   * - APB root
+     - 1
+     - buf_16
+     - 6
+     - 170
+   * - APB leaves
+     - 6
+     - buf_8
+     - 7 to 8
+     - 58
+
+Net lengths are half-perimeters from placement estimates on the frozen outline (``runs/reset_tree.rst``).
+
 Port budgets are counted from the mean clock arrival at the registers, so insertion delay cancels, and only a port register's distance from the mean arrival counts against it. Port registers are therefore placed at their pins and on leaves near the mean arrival.
 
 Scan

@@ -76,7 +76,8 @@ $(STAMP)/place: $(BTE)/3_pdn.odb FORCE
 $(BTE)/4_place.odb: $(STAMP)/place
 	$(OPENROAD) -log $(BTE)/logs/4_place.log flow/place.tcl
 
-.PHONY: cts repair test_hold global_route detail_route eco gds
+.PHONY: reset cts repair test_hold global_route detail_route eco gds
+reset: $(BTE)/4_reset.odb
 cts: $(BTE)/5_1_cts.odb
 repair: $(BTE)/5_cts.odb
 test_hold: $(BTE)/5_test.odb
@@ -87,7 +88,14 @@ gds: $(BTE)/6_final.gds
 
 LOAD = flow/load.tcl $(CONSTRAINTS)
 
-$(STAMP)/cts: $(BTE)/4_place.odb FORCE
+# the stage reads the constraints of every mode itself, not through load.tcl
+$(STAMP)/reset: $(BTE)/4_place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/reset_tree.tcl $(CONSTRAINTS),threads=$(THREADS))
+
+$(BTE)/4_reset.odb: $(STAMP)/reset
+	$(OPENROAD) -log $(BTE)/logs/4_reset.log flow/reset_tree.tcl
+
+$(STAMP)/cts: $(BTE)/4_reset.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl $(LOAD),threads=$(THREADS))
 
 $(BTE)/5_1_cts.odb: $(STAMP)/cts
@@ -118,14 +126,27 @@ $(BTE)/6_2_route.odb: $(STAMP)/detail_route
 	$(OPENROAD) -log $(BTE)/logs/6_2_route.log flow/detail_route.tcl
 
 $(STAMP)/eco: $(BTE)/6_2_route.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl $(LOAD),threads=$(THREADS))
+	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl flow/finish.tcl scripts/eco_verdict.py $(LOAD),threads=$(THREADS))
 
-# The sign-off extracts the routed database for the ECO; its verdict on that one check is not the stage's concern.
+# ECO rounds on the routed database. Each round repairs on the sign-off's parasitics of the round before, and the
+# rounds stop once the sign-off's electrical and slack checks pass on the latest database, or after three. The
+# verdict of those sign-off runs is not the stage's concern, only their parasitics and items.
+ECO_ROUNDS := 1 2 3
 $(BTE)/6_final.odb: $(STAMP)/eco
-	rm -rf $(BTE)/eco_signoff
-	-signoff run signoff/bte.toml -D layout=6_2_route --only parasitics -j $(THREADS) --out $(BTE)/eco_signoff
-	test -s $(BTE)/eco_signoff/parasitics/slow_1p08V_125C.spef -a -s $(BTE)/eco_signoff/parasitics/fast_1p32V_m40C.spef
-	$(OPENROAD) -log $(BTE)/logs/6_3_eco.log flow/eco.tcl
+	rm -rf $(BTE)/eco_round_* $(BTE)/6_3_eco_*.odb
+	input=6_2_route; \
+	for round in $(ECO_ROUNDS); do \
+	  signoff run signoff/bte.toml -D layout=$$input --only parasitics,electrical,slack -j $(THREADS) \
+	    --out $(BTE)/eco_round_$$round > $(BTE)/logs/6_3_eco_$$round.signoff.log 2>&1; \
+	  test -s $(BTE)/eco_round_$$round/parasitics/slow_1p08V_125C.spef -a -s $(BTE)/eco_round_$$round/parasitics/fast_1p32V_m40C.spef || exit 1; \
+	  if [ $$round -gt 1 ] && python3 scripts/eco_verdict.py $(BTE)/eco_round_$$round/report.json; then break; fi; \
+	  ECO_INPUT=$$input ECO_OUTPUT=6_3_eco_$$round ECO_ROUND=$$round ECO_PARASITICS=$(BTE)/eco_round_$$round/parasitics \
+	    $(OPENROAD) -log $(BTE)/logs/6_3_eco_$$round.log flow/eco.tcl || exit 1; \
+	  input=6_3_eco_$$round; \
+	done; \
+	echo "eco: final database from $$input"; \
+	cp $(BTE)/$$input.odb $@
+	$(OPENROAD) -log $(BTE)/logs/6_4_finish.log flow/finish.tcl
 
 # The layer file names its LEFs relative to the DEF's folder, or the GDS loses its vias with only a warning.
 GDS_INPUTS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \

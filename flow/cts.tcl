@@ -1,4 +1,4 @@
-set stage_input 4_place.odb
+set stage_input 4_reset.odb
 source flow/load.tcl
 set start [clock seconds]
 
