@@ -1,118 +1,153 @@
 set ::clock_tree_built 1
-set stage_input 6_2_route.odb
+set stage_input $::env(ECO_INPUT).odb
+set round $::env(ECO_ROUND)
 source flow/load.tcl
 
 # repair on the sign-off's parasitics
 # Extraction in this session would drop the router's patches and corrupt the wires that it keeps, so the stage reads
 # the SPEF of a sign-off run of the routed database instead.
-set spef_dir $::env(BTE_BUILD)/eco_signoff/parasitics
-if {1} {
-  read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
-  read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
-  report_stage 6_3_before
+set spef_dir $::env(ECO_PARASITICS)
+read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
+read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+report_stage 6_3_${round}_before
 
-  # cells as routed
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
+# cells as routed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 
-  # electrical and timing repair
-  # Unchanged cells are locked, so that only new and resized cells move.
-  set start [clock seconds]
-  remove_fillers
-  global_route -start_incremental
-  repair_design -slew_margin 5 -cap_margin 5
+# electrical and timing repair
+# Unchanged cells are locked, so that only new and resized cells move.
+set start [clock seconds]
+remove_fillers
+global_route -start_incremental
 
-  # SRAM clock drivers
-  # An SRAM's own clock buffer stands at its tree buffer, up to 400 um from the macro, and its slew at A_CLK can pass the
-  # pin's limit. Such a buffer is sized up.
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set pin [sta::find_pin [$inst getName]/A_CLK]
-    set driver [[[$inst findITerm A_CLK] getNet] getFirstOutput]
-    set slew [get_property $pin slew_max]
-    if {$slew > 0.25} {
-      replace_cell [sta::find_instance [[$driver getInst] getName]] sg13g2_buf_16
-      puts [format "eco: %s drives A_CLK of %s at %.3f ns, now buf_16" [[$driver getInst] getName] [$inst getName] $slew]
-    }
+# clocks on routed arrivals
+# The tree stage aims the SRAM clocks and pads early leaves on placement estimates, and the routed tree arrives later
+# and spreads wider. An SRAM or a register leaf more than 0.45 ns ahead of the latest register at the slow corner gets a
+# buf_4 ahead of its last buffer, which delays it by about 0.1 ns without loading the tree.
+set_propagated_clock [all_clocks]
+set latest 0.0
+set sinks [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  set arrival [dict get $corners slow]
+  set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+  if {[[[$pin instance] cell] name] ni [::clock_arrival::macros]} {
+    set latest [expr {max($latest, $arrival)}]
   }
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-      && ![$inst isFixed]} {
-      $inst setPlacementStatus LOCKED
-    }
+  if {![dict exists $sinks [$driver getName]] || [dict get $sinks [$driver getName]] > $arrival} {
+    dict set sinks [$driver getName] $arrival
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
+}
+set floor [expr {$latest - 0.45e-9}]
+dict for {name arrival} $sinks {
+  if {$arrival >= $floor} {
+    continue
   }
+  set driver [$block findInst $name]
+  set input [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [stage_pin $name $input] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_routed_${round}_[regsub -all {[^A-Za-z0-9]+} $name _]
+  puts [format "eco: %s at %.3f ns, under %.3f ns, delayed" $name [expr {$arrival * 1e9}] [expr {$floor * 1e9}]]
+}
+# long nets on extracted loads
+# The resizer sizes its buffers by estimated wires, which miss the detours that routing takes around the macro rows:
+# one 314 um trainer net was routed over about 1.2 mm and loaded 0.22 pF. A buf_8 beside the driver of each signal net
+# over its slew or load limit on the extracted parasitics takes the whole net.
+report_check_types -max_slew -max_capacitance -violators > $reports/6_3_${round}_electrical.rpt
+set report [open $reports/6_3_${round}_electrical.rpt]
+set long_nets [dict create]
+foreach line [split [read $report] \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  if {[regexp {^(.*)/([^/]+)$} $name -> instance terminal]} {
+    set inst [$block findInst [string map {\\ {}} $instance]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $terminal]}]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  } else {
+    set bterm [$block findBTerm [string map {\\ {}} $name]]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  }
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  dict set long_nets [$net getName] $net
+}
+close $report
+dict for {name net} $long_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -net [stage_net $name] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_long_${round}
+}
+puts "eco: [dict size $long_nets] nets over their slew or load limit, each driven by a buf_8"
+repair_design -slew_margin 5 -cap_margin 5
 
-  # nets whose pins changed or moved lose their wires and are routed again
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+    && ![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
-  set added 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      incr added
-    }
-  }
-  puts [format "eco: %d cells added, %d nets routed again" $added [dict size $touched]]
-
-  detailed_route -output_drc $reports/6_3_route_drc.rpt -droute_end_iter 64 -verbose 1
-  set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    repair_antennas -ratio_margin 10
-    detailed_route -output_drc $reports/6_3_route_drc.rpt -droute_end_iter 64 -verbose 1
-    incr rounds
-  }
-  check_antennas -report_file $reports/6_3_antennas.rpt
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement -verbose -report_file_name $reports/6_3_eco_check.rpt
-  puts [format "runtime: eco %d s" [expr {[clock seconds] - $start}]]
-  if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
   }
 }
 
-write_db $::env(BTE_BUILD)/6_final.odb
-write_def $::env(BTE_BUILD)/6_final.def
-write_verilog $::env(BTE_BUILD)/6_final.v
+# nets whose pins changed or moved lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/6_3_${round}_congestion.rpt
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+puts [format "eco: %d cells added, %d nets routed again" $added [dict size $touched]]
 
-# picture
-set picture $::env(BTE_BUILD)/6_final.png
-save_image -width 800 -display_option {Rows/* false} -display_option {Tracks/* false} -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} -display_option {Layers/TopMetal1 false} $picture.full.png
-set converter [open $picture.py w]
-puts $converter "import pya"
-puts $converter "image = pya.QImage('$picture.full.png')"
-puts $converter "image.convertToFormat(pya.QImage.Format_Indexed8, pya.Qt.ThresholdDither).save('$picture', 'PNG', 0)"
-close $converter
-exec klayout -b -r $picture.py
-file delete $picture.full.png $picture.py
+detailed_route -output_drc $reports/6_3_${round}_route_drc.rpt -droute_end_iter 64 -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -ratio_margin 10
+  detailed_route -output_drc $reports/6_3_${round}_route_drc.rpt -droute_end_iter 64 -verbose 1
+  incr rounds
+}
+check_antennas -report_file $reports/6_3_${round}_antennas.rpt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose -report_file_name $reports/6_3_${round}_eco_check.rpt
+puts [format "runtime: eco %d s" [expr {[clock seconds] - $start}]]
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+write_db $::env(BTE_BUILD)/$::env(ECO_OUTPUT).odb

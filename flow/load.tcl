@@ -47,6 +47,18 @@ proc stage_pin {instance pin} {
   return $found
 }
 
+# a net by the database's name
+proc stage_net {name} {
+  set found [sta::find_net $name]
+  if {$found eq "NULL"} {
+    set found [sta::find_net [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$found eq "NULL"} {
+    error "no net $name"
+  }
+  return $found
+}
+
 proc report_stage {stage} {
   report_checks -scenes slow -path_delay max -group_path_count 20 -format full -fields {slew capacitance fanout} \
     > $::reports/${stage}_setup.rpt
