@@ -306,7 +306,7 @@ Registers reset to 0 on ``rst_n`` unless stated. Writes honour ``apb_pstrb`` per
    * - 0x0004
      - ``STATUS``
      - RO
-     - [0] monopulse busy, [1] angle loop busy, [2] trainer busy, [3] tap sender busy, [11:8] capture slots in use (0 to 8)
+     - [0] monopulse busy, [1] angle loop busy, [2] trainer busy, [3] tap sender busy (an update is being sent or a terminal waits to be sent), [11:8] capture slots in use (0 to 8)
    * - 0x0008
      - ``LOOP_GAIN``
      - RW

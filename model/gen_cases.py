@@ -28,6 +28,7 @@ LOOSE = 2
 IF_MATCHED = 4
 IF_DEAD = 8
 UNTIMED = 16
+BETWEEN = 32
 NONE = 0xFFF
 
 # trainer timing measured on the RTL: a retrain on an idle trainer ends 1,082 cycles after its block,
@@ -392,8 +393,8 @@ def write_case(case):
     #                                                          back-to-back interval
     #   g                                                     print the figures
     # numbers are hex. FLAGS: 1 optional, 2 loose (outside the global order), 4 only if REF matched, 8 only if
-    # REF did not, 16 a retrain of an untracked block (counted as a retrain, no latency). BLOCK and REF are fff
-    # when unused.
+    # REF did not, 16 a retrain of an untracked block (counted as a retrain, no latency), 32 sent between two
+    # other updates of one run. BLOCK and REF are fff when unused.
     commands, updates = case.entries()
     index = {}
     position = 0
@@ -600,14 +601,16 @@ def lost_dwell():
     case.send(14, LEFT, case.block(14, LEFT)[:20])
     held = [entry for entry in case.engine.in_flight if entry["term"] == 12]
     case.write(CTRL, 0)
+    case.status(0x0104, 0xFFFFFFFC)
     for entry in held:
         entry["epoch"] = case.epoch + 1
     case.wait(1300)
 
-    # whether a held retrain writes back before ENABLE is set again is left open, so bit 12 of
-    # TAP_VALID and the trainer and sender bits of STATUS are not checked here
-    case.status(0, 0xFFFFFFF3)
-    case.read(TAP_VALID, case.engine.tap_valid, 0xFFFFFFFF & ~(1 << 12))
+    # the retrain has written back in the meantime, so only its update waits and keeps the sender busy
+    case.status(0x0008)
+    case.read(TAP_VALID)
+    for offset in range(16):
+        case.read(TAP_WINDOW + 12 * 64 + 4 * offset)
     case.read(ANGLE_VALID)
     case.read(CUT_COUNT, 1)
     case.write(CTRL, 1)
@@ -832,6 +835,24 @@ def tap_resend():
     for term in (12, 14):
         case.write(TAP_RESEND, term)
     case.wait()
+
+    # the retrain of terminal 31 asks for its write-back while the held requests of terminals 0 to 23
+    # are being sent. It must wait for the update in progress, and its own update must then go out
+    # ahead of the terminals still waiting.
+    case.send(31, BORESIGHT, case.block(31, BORESIGHT))
+    retrained = case.engine.updates[-1]
+    assert retrained["term"] == 31 and not retrained["resend"]
+    retrained["flags"] = LOOSE | BETWEEN
+    case.write(CTRL, 0)
+    for term in range(24):
+        case.write(TAP_RESEND, term)
+
+    # accesses take about 21 cycles each on the RTL, so the run of 24 updates starts about 800 cycles
+    # after the block, and the write-back request, about 1,050 cycles after it, falls near the middle
+    case.idle(250)
+    case.write(CTRL, 1)
+    case.wait()
+    case.read(TAP_VALID)
     return case
 
 

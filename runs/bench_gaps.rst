@@ -87,3 +87,71 @@ The section also says that a retrain in progress runs to its write-back, which s
 Bits 14 and 15 of ``DROP_COUNT`` and its limit of 65,535 are not reached. They need 16,384, 32,768 and 65,535 drops of 64 cycles each, about 1.1, 2.1 and 4.2 million cycles, against 0.67 million for the whole ``burst`` run now. The specification gives no way to preset the counter.
 
 Bits 0 and 1 of ``STATUS`` are checked together only, because the specification gives no cycle at which the monopulse hands over to the angle loop. A write-back that waits for a send in progress is still not reached.
+
+Retrains against a held or busy tap sender
+------------------------------------------
+
+The specification now settles what a retrain does while ``CTRL.ENABLE`` is 0. It runs to its write-back, writes its taps back and sets its ``TAP_VALID`` bit at once, and only its tap update waits (Interface and behaviour, section Pilot stream). The ``lost_dwell`` run now checks the bits that its first version left open. Right after the clear, ``STATUS`` must read ``0x0104`` with the trainer busy and one slot in use. Bits 0 and 1 are not compared there, because the monopulse request of terminal 13 may still be in service. After 1,300 quiet cycles ``STATUS`` must read ``0x0008``, since the trainer is idle and the update of terminal 12 waits in the sender. ``TAP_VALID`` is compared in all bits with the model, and the 16 words of terminal 12 in the rounded-tap window (``0x3B00`` to ``0x3B3C``) must already hold the model's new taps before the enable.
+
+A write-back that must wait for an update being sent (section Tap update bus) is now reached at the end of ``tap_resend``. The boresight block of terminal 31 is followed by a clear of ``CTRL.ENABLE`` and ``TAP_RESEND`` writes for terminals 0 to 23. An idle of 250 cycles sets the enable about 800 cycles after the block, so that 24 updates go out back to back while the retrain asks for its write-back, about 1,050 cycles after the block. Every update is compared with the model, and the held requests must go out lowest terminal first. The retrain's update is marked with the new flag 32 of the case file. It must start within 32 cycles of the update before it and be followed by another within 32 cycles, which holds only if the write-back came inside the run and its update went out ahead of the terminals still waiting. A write-back that overlapped a send would tear that update, and one that waited for the whole run would leave the retrain's update last.
+
+.. code-block:: text
+
+   NOTE cycle 22316: retrain update of terminal 31, ending 1092 cycles after its block, sent 15 cycles after the update of terminal 13, and 4 cycles before that of terminal 14
+
+A retrain on an idle trainer ends 1,082 cycles after its block, so the write-back waited 10 cycles for the update of terminal 13. The ``else`` branch of line 289 of ``bte_lms.sv`` is no longer listed as uncovered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Runs passing
+     - 12 of 12
+     - 12 of 12
+   * - Tap updates checked in ``tap_resend``
+     - 33
+     - 58
+   * - Simulated time of ``lost_dwell`` and ``tap_resend``
+     - 365 us and 158 us
+     - 368 us and 168 us
+   * - Bench simulation, sum of the twelve runs
+     - 34.4 s
+     - 33.5 s and 39.7 s
+   * - Branch coverage
+     - 98.57% (481 of 488)
+     - 98.77% (482 of 488)
+   * - Line coverage
+     - 99.59% (1,451 of 1,457)
+     - 99.59% (1,451 of 1,457)
+
+The after figures come from ``signoff run signoff/bte.toml --only bench -j 2`` and ``--only coverage -j 2`` (113 s) on the RTL of commit 5b6085b. The two bench times are two runs at a load average near 9. The first ran before the text of the new ``NOTE`` line was corrected, with the same checks. The simulated times before the change were taken from the bench of 5b6085b.
+
+Each new check was seen to fail on a faulty copy of the tap sender or of the register file. These runs used the bench built by Verilator outside the sign-off, with the PDK's functional SRAM models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faulty copy
+     - Run
+     - First lines
+   * - Write-back granted only while ``CTRL.ENABLE`` is 1
+     - ``lost_dwell``
+     - ``STATUS 00000004, expected 00000008 under mask ffffffff``, ``read of 0018 gave 000001ff, expected 000011ff``, ``read of 3b00 gave 00000000, expected 0039ffab``
+   * - Sender busy without its waiting requests
+     - ``lost_dwell``
+     - ``STATUS 00000000, expected 00000008 under mask ffffffff``
+   * - Trainer busy bit forced to 0 while disabled
+     - ``lost_dwell``
+     - ``STATUS 00000102, expected 00000104 under mask fffffffc``
+   * - Write-back granted during a send
+     - ``tap_resend``
+     - ``tap update seen term 13 taps fb2ffcad 007ffd83 .. centre ebc10182 .. 00bdff4c, expected term 13 taps fb2ffcad 007ffd83 .. centre ebc10182 .. feac01df``
+   * - Finished retrain queued with the other requests instead of sent next
+     - ``tap_resend``
+     - ``no tap update followed the retrain update that should have gone out ahead of waiting terminals``
+
+The register table gives bit 3 of ``STATUS`` only as tap sender busy. The run reads a terminal that waits in the send mask as work of the sender, so the bit is expected set while the update of terminal 12 is held, and the RTL agrees. This reading should be confirmed in the specification.
+
+The idle of 250 cycles rests on the RTL's access time of about 21 cycles. If accesses became about 10 cycles slower or 7 cycles faster, the write-back would fall outside the run, and the check would then fail rather than pass. The wait is reached at one point only, with about 10 cycles of an update left. The mutant check and the gate-level runs were not repeated. The second bench time lies close to the budget of 40 s, and more than half of it is spent in ``burst`` (22.6 s), which this change does not touch.
