@@ -65,14 +65,20 @@ foreach line [split [read $report] \n] {
     continue
   }
   if {[regexp {^(.*)/([^/]+)$} $name -> instance terminal]} {
-    set inst [$block findInst [string map {\\ {}} $instance]]
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
+    }
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $terminal]}]
     set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
   } else {
-    set bterm [$block findBTerm [string map {\\ {}} $name]]
+    set bterm [$block findBTerm $name]
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   }
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL"} {
+    error "eco: no net found for $name in the electrical report"
+  }
+  if {[$net getSigType] ne "SIGNAL"} {
     continue
   }
   dict set long_nets [$net getName] $net
