@@ -221,11 +221,78 @@ The data flow runs from north to south. Pilots enter at the north edge, tracking
      - Working taps I (west) and Q (east); the APB, clock, reset, test and tap pins lie in the gap between them
      - north
 
-The core is sized from the synthesized cell area. Standard cells take 1.034 mm2 after scan replacement and the macros 0.828 mm2. The tree, hold repair and timing repair are expected to add 15 to 20% of the cell area, so the floorplan is drawn at 48% to land the final layout at 52% (cells without fill and decap, plus macros, over the core). A 3:2 outline at 48% gives a die of 2438.88 x 1625.40 um and a core of 2418.72 x 1602.72 um. The outline is fixed at RTL freeze from the first routed pass.
+The core was sized from the synthesized cell area. Standard cells took 1.034 mm2 after scan replacement and the macros 0.828 mm2, and the tree, hold repair and timing repair were expected to add 15 to 20% of the cell area, so the first floorplan was drawn at 48% to land the final layout at 52% (cells without fill and decap, plus macros, over the core). The outline was fixed at RTL freeze from the first routed pass, with a die of 2483.52 x 1655.64 um and a core of 2463.36 x 1632.96 um (5,132 sites by 432 rows) at margins of 10.08 and 11.34 um.
 
-The 1,009 um of height between macro rows is shared by the channels in proportion to the cell area of the units that each holds: tracking 318 um, spine 340 um (of which the corridor takes 102 um) and training 352 um. Each channel then holds about 40% of its free area at placement (``runs/place_first.rst``), where the plan before sizing had the tracking channel near 90%. Macro halos are 20 um.
+The four macro rows, 118.78 um each, leave 1,157.84 um of the core's height to the channels. The heights are chosen so that every channel has the same cell density. A channel's free area is its band, less a 20 um halo strip along each macro row, plus the gaps between the macros of the rows beside it. The gap of row N1 (854.40 um wide) counts for the tracking channel and that of S1 (1,230.40 um) for the training channel, while the gaps of N2 (557.60 um in all) and S2 (1,230.40 um) count half for the spine and half for the channel on their other side. The spine also loses its two macros with their halos and the corridor. A channel's cell area is that of the units it holds. Only registers keep their unit's name in the flat netlist, so every other cell is counted with the nearest register that it drives. At the scan netlist this gives 39.0% in every channel:
 
-The pass-through pins stand at the corridor's height, below mid-height, in the same order on the west and east edges, and alternate between Metal3 and Metal5 so that 194 pins take about 95 um of each edge. The corridor carries a soft placement blockage over its whole width, except at the two register stages next to the pins. The north half of the east edge is left free for the tap pins of the ECO revision, beside the set-back rounded-tap macro.
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Units
+     - Cells at the scan netlist (um2)
+     - Height (um)
+     - Density at placement
+   * - Tracking
+     - Pilot input, correlator, beam banks, monopulse
+     - 391,976
+     - 393.20
+     - 42.1%
+   * - Spine
+     - Angle loop, capture, tap sender, registers, APB
+     - 176,447
+     - 356.66, with the 102.06 um corridor
+     - 42.2%
+   * - Training
+     - LMS trainer
+     - 438,423
+     - 407.90
+     - 41.2%
+
+The densities at placement are those of the run in ``runs/place_regions.rst``. Macro halos are 20 um.
+
+The pass-through pins stand at the corridor's height, below mid-height, in the same order on the west and east edges, and alternate between Metal3 and Metal5 so that 194 pins take about 95 um of each edge. The corridor carries a soft placement blockage over its width except at its two ends, where the register stages have their regions. The pilot and steering pins each take a span of the gap in row N1, and the APB pins a span in the middle of the gap in row S1, 2.52 um a pin, so that the registers of each interface have a region of their own. The north half of the east edge is left free for the tap pins of the ECO revision, beside the set-back rounded-tap macro.
+
+Port and read registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port register and every SRAM read register is placed in a region at its pins. A port register is a register whose D input an input port reaches, or whose Q output drives an output port, through buffers and at most one gate. A read register is a register whose D input an ``A_DOUT`` pin reaches in the same way. Both kinds are found from the netlist's connectivity before global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Registers
+     - Place
+     - Worst distance at placement
+   * - Pass-through, west and east
+     - 194 each
+     - A staircase at each end of the corridor that climbs from its lower edge and narrows by 15.12 um for every 15.12 um of height
+     - 122.1 and 129.4 um
+   * - Pilot
+     - 57
+     - Under its pins in the gap of row N1
+     - 79.9 um
+   * - Steering
+     - 38
+     - Under its pins in the gap of row N1
+     - 77.3 um
+   * - APB
+     - 85
+     - Over its pins in the gap of row S1
+     - 95.0 um
+   * - Tap
+     - 48
+     - At the spine's east end (see the interface ECO below)
+     - In the region
+   * - Read registers
+     - 592, in 11 strips
+     - Three rows along each SRAM's pin edge, outside its halo
+     - 34.2 um
+
+Each region holds at least twice the cell area of its registers. The flow puts each register at the free spot of its region nearest to its pin and holds it there through global placement, while a blockage over the region keeps other cells out. The regions then become exclusive fences, so repair and clock buffers, which join no region, are legalized outside them. The placer is not given the regions itself, because with 17 regions its timing-driven repair starts at the first iteration and one region that diverges reverts the whole placement.
+
+The bound on a register's distance from its pin follows from the load limits. The output of a port register may drive 300 fF (the max_capacitance of the scan flop, which binds before the 600 fF of the buf_2 that drives an input), and an ``A_DOUT`` pin 64 fF. The estimated load is held to a fifth of the limit, so that a route five times as long as the distance still meets it. A fifth of a port's limit is 60 fF, which after 20 fF of external load and about 3 fF of pins leaves wire for 216 um at the flow's wire model of 0.173 fF per um. A fifth of an ``A_DOUT`` pin's limit is 12.8 fF, which after the register's 2.6 fF leaves wire for 59 um. The bounds are therefore 200 um from a port pin and 60 um from an ``A_DOUT`` pin, measured from pin to pin along x and y. The routed port and read nets of the second pass carried 0.17 to 0.19 fF per um of distance at the median and at most 0.47 fF at the 99th percentile, within the factor of five. The placement check in CI and the layout check at sign-off print the worst distance of each region and fail above the bound. The tap registers are measured to their region instead of their pins.
 
 Power grid
 ----------
@@ -249,4 +316,4 @@ The measured tree is in ``runs/clock_tree.rst``.
 Interface ECO
 -------------
 
-The late change moves the 48 tap pins from the south edge to the north half of the east edge and tightens the pilot and tap budgets to 3.85 and 4.07 ns. It is made by ECO on the routed database of the base revision, with the clock tree, macros, west and north pins and the pass-through pin order unchanged, and at most 4% of standard cells added or moved. The tap sender and its output registers sit at the spine's east end, within about 600 um of both tap pin sites.
+The late change moves the 48 tap pins from the south edge to the north half of the east edge and tightens the pilot and tap budgets to 3.85 and 4.07 ns. It is made by ECO on the routed database of the base revision, with the clock tree, macros, west and north pins and the pass-through pin order unchanged, and at most 4% of standard cells added or moved. The 48 tap registers are the exception to placing port registers at their pins. They stand in a region at the spine's east end, between the rounded-tap macro's halo and the east edge, from 854.28 to 907.20 um high, just above mid-height (827.82 um). The ECO revision puts the tap pins on the east edge beside this region, 41 to 121 um from the registers, so the ECO never moves them. In the base revision the south pins lie 1,482 to 1,520 um from the registers, so each tap register drives a buf_8 beside it and repair buffers the rest of the wire. At placement the tap outputs keep 1.73 ns of slack against their 3.33 ns budget (func, slow corner).

@@ -71,7 +71,7 @@ $(BTE)/3_pdn.odb: $(STAMP)/pdn
 	$(OPENROAD) -log $(BTE)/logs/3_pdn.log flow/pdn.tcl
 
 $(STAMP)/place: $(BTE)/3_pdn.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS),threads=$(THREADS))
+	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/place_regions.tcl flow/scan_stitch.tcl $(CONSTRAINTS),threads=$(THREADS))
 
 $(BTE)/4_place.odb: $(STAMP)/place
 	$(OPENROAD) -log $(BTE)/logs/4_place.log flow/place.tcl

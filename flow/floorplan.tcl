@@ -180,27 +180,37 @@ if {$macro_count != [array size macro]} {
 
 # channel heights
 # Each channel gets the height that gives every channel the same cell density. A channel loses a halo strip to the macro
-# row on each side, and the spine also holds its two macros and the pass-through corridor.
+# row on each side, and the spine also holds its two macros and the pass-through corridor. Logic also fills the gaps
+# between the macros of a row, so each channel counts the gaps of the rows beside it, and half of a gap that it shares.
 set halo 20.0
 set corridor_pins [llength [get_ports soft_in_*]]
 set pin_pitch 0.42
 set corridor_height [expr {ceil(max(100.0, $corridor_pins * $pin_pitch + 20.0) / $row_height) * $row_height}]
 set macro_row_height $macro_height(bank_l)
-set channel_budget [expr {$core_height - 5 * $macro_row_height}]
+set channel_budget [expr {$core_height - 4 * $macro_row_height}]
+
+set gap(n1) [expr {$core_width - $macro_width(bank_l) - $macro_width(bank_r) - 2 * $halo}]
+set gap(n2) [expr {$core_width - $macro_width(bank_u) - $macro_width(reciprocal) - $macro_width(bank_d) - 5 * $halo}]
+set gap(s2) [expr {$core_width - $macro_width(capture_a) - $macro_width(capture_b) - 2 * $halo}]
+set gap(s1) [expr {$core_width - $macro_width(taps_i) - $macro_width(taps_q) - 2 * $halo}]
+set gap_area(tracking) [expr {($gap(n1) + $gap(n2) / 2) * $macro_row_height}]
+set gap_area(spine) [expr {($gap(n2) + $gap(s2)) / 2 * $macro_row_height}]
+set gap_area(training) [expr {($gap(s2) / 2 + $gap(s1)) * $macro_row_height}]
+
 set spine_macro_area [expr {($macro_width(angle_state) + $halo) * ($macro_height(angle_state) + $halo) + \
   ($macro_width(rounded) + 2 * $halo) * ($macro_height(rounded) + $halo)}]
 set logic_area [expr {[dict get $channel_area tracking] + [dict get $channel_area spine] + [dict get $channel_area training]}]
 set fixed_height [expr {6 * $halo + $corridor_height + $spine_macro_area / $core_width}]
-set channel_density [expr {$logic_area / ($core_width * ($channel_budget - $fixed_height))}]
-set tracking_height [expr {2 * $halo + [dict get $channel_area tracking] / ($channel_density * $core_width)}]
-set training_height [expr {2 * $halo + [dict get $channel_area training] / ($channel_density * $core_width)}]
-set tracking_height [expr {round($tracking_height / $row_height) * $row_height}]
-set training_height [expr {round($training_height / $row_height) * $row_height}]
-set spine_height [expr {$channel_budget - $tracking_height - $training_height}]
-puts [format "channels: %.0f um between macro rows, density %.1f%% at the scan netlist" \
+set free_area [expr {$core_width * ($channel_budget - $fixed_height) + $gap_area(tracking) + $gap_area(spine) + \
+  $gap_area(training)}]
+set channel_density [expr {$logic_area / $free_area}]
+foreach channel {tracking training} {
+  set height [expr {2 * $halo + ([dict get $channel_area $channel] / $channel_density - $gap_area($channel)) / $core_width}]
+  set planned($channel) [expr {round($height / $row_height) * $row_height}]
+}
+set planned(spine) [expr {$channel_budget - $planned(tracking) - $planned(training)}]
+puts [format "channels: %.2f um between the four macro rows, cell density %.1f%% at the scan netlist" \
   $channel_budget [expr {100 * $channel_density}]]
-puts [format "channels: tracking %.2f um, spine %.2f um (corridor %.2f um), training %.2f um" \
-  $tracking_height $spine_height $corridor_height $training_height]
 
 # rows of macros, from the south edge
 set core_x0 $margin_x
@@ -208,9 +218,9 @@ set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
 set s1_y $core_y0
-set s2_y [expr {$s1_y + $macro_row_height + $training_height}]
+set s2_y [expr {$s1_y + $macro_row_height + $planned(training)}]
 set spine_y [expr {$s2_y + $macro_row_height}]
-set n2_y [expr {$spine_y + $spine_height}]
+set n2_y [expr {$spine_y + $planned(spine)}]
 set n1_y [expr {$core_y1 - $macro_row_height}]
 set corridor_y [expr {$spine_y + $halo}]
 set east_setback 150.0
@@ -263,8 +273,19 @@ foreach {channel low high} $bands {
   odb::dbStringProperty_create $block channel_$channel [list $core_x0 $low $core_x1 $high]
 }
 
+# The macros stand on the track grid, so a drawn channel may differ from its planned height by a track at each edge.
+foreach {channel low high} [lrange $bands 0 8] {
+  set drawn($channel) [expr {$high - $low}]
+  if {abs($drawn($channel) - $planned($channel)) > 0.84} {
+    error [format "floorplan: the %s channel is drawn %.2f um high, planned %.2f um" $channel $drawn($channel) \
+      $planned($channel)]
+  }
+}
+puts [format "channels: tracking %.2f um, spine %.2f um (corridor %.2f um), training %.2f um" \
+  $drawn(tracking) $drawn(spine) $corridor_height $drawn(training)]
+
 # pass-through corridor
-# Both register stages of the pass-through sit at the ends of the corridor; the rest of it is kept for their wires.
+# Both register stages of the pass-through get regions at the ends of the corridor, and the rest is kept for their wires.
 set stage_area [expr {[dict get $channel_area corridor] / 2}]
 set stage_width [expr {ceil(1.5 * $stage_area / $corridor_height / 10.0) * 10.0}]
 set corridor [odb::dbBlockage_create $block \
@@ -297,18 +318,27 @@ foreach side {in out} x [list 0 $die_width] {
 }
 
 # other pins
-# pilot and steering in the north gap between banks L and R; in the south gap between the working taps, the tap bus at
-# its east side and the bus, clocks, resets and test ports west of it
+# Pilot and steering pins share the north gap between banks L and R. In the south gap between the working taps, the tap
+# bus is at its east side, the APB in the middle and the clocks, resets and test ports west of it. Each interface keeps
+# a span of its own, 2.52 um a pin, so that its registers get a region of their own at the pins.
 set north_gap [list [expr {$core_x0 + $macro_width(bank_l) + $halo}] [expr {$core_x1 - $macro_width(bank_r) - $halo}]]
 set south_gap [list [expr {$core_x0 + $macro_width(taps_i) + $halo}] [expr {$core_x1 - $macro_width(taps_q) - $halo}]]
-set tap_pins [get_ports tap_*]
-set tap_west [expr {[lindex $south_gap 1] - 0.84 * 3 * [llength $tap_pins]}]
-set control bottom:[lindex $south_gap 0]-[expr {$tap_west - 20}]
+set north_middle [expr {([lindex $north_gap 0] + [lindex $north_gap 1]) / 2}]
+set south_middle [expr {([lindex $south_gap 0] + [lindex $south_gap 1]) / 2}]
+set pilot_span [expr {0.84 * 3 * [llength [get_ports pil_*]]}]
+set steer_span [expr {0.84 * 3 * [llength [get_ports steer_*]]}]
+set apb_span [expr {0.84 * 3 * [llength [get_ports apb_*]]}]
+set tap_west [expr {[lindex $south_gap 1] - 0.84 * 3 * [llength [get_ports tap_*]]}]
+set apb_west [expr {$south_middle - $apb_span / 2}]
+if {$apb_west + $apb_span > $tap_west - 20} {
+  error "floorplan: the APB pins reach the tap pins"
+}
+set control bottom:[lindex $south_gap 0]-[expr {$apb_west - 20}]
 set pin_regions [list \
-  pil_*     top:[lindex $north_gap 0]-[lindex $north_gap 1] \
-  steer_*   top:[lindex $north_gap 0]-[lindex $north_gap 1] \
+  pil_*     top:[expr {$north_middle + 40}]-[expr {$north_middle + 40 + $pilot_span}] \
+  steer_*   top:[expr {$north_middle - 40 - $steer_span}]-[expr {$north_middle - 40}] \
   tap_*     bottom:$tap_west-[lindex $south_gap 1] \
-  apb_*     $control \
+  apb_*     bottom:$apb_west-[expr {$apb_west + $apb_span}] \
   clk       $control \
   pclk      $control \
   rst_n     $control \

@@ -31,6 +31,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_*
   sg13g2_sdfbbp_1}]
 
+# port and read registers at their pins
+source flow/place_regions.tcl
+
 # global placement
 # Routability-driven placement took 15 of its 19 minutes here and is left to the routing stages, which see congestion
 # from the real router.
@@ -38,8 +41,79 @@ set start [clock seconds]
 global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 set global_seconds [expr {[clock seconds] - $start}]
 
+# fences in place of the blockages that kept the regions free
+foreach blockage $region_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+dict for {name boxes} $region_boxes {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
+      [expr {round($y1 * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict get $members $name] {
+    $inst setPlacementStatus PLACED
+    $group addInst $inst
+  }
+}
+
+# tap bus repeaters
+# The tap registers stand about 1.5 mm from the base revision's pins, so a buf_8 beside each one drives the long wire in
+# its place and joins the tap region. Timing-driven placement may already have buffered the wire further on.
+set tap_group [$block findGroup tap]
+foreach register [dict get $members tap] {
+  set net [[$register findITerm Q] getNet]
+  lassign [$register getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name tap_repeater \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  $tap_group addInst [[$net getFirstOutput] getInst]
+}
+
+
 # scan chains by location
 source flow/scan_stitch.tcl
+
+# port buffers
+# The sign-off wants a buffer at every port that switches. Each one stands at its pin and joins the fence of the port
+# register behind it, so that legalization keeps it there. The clock pins get their root buffers in the tree stage and
+# the reset pins theirs in the reset stage, which finds its synchronizers through the bare reset and test_mode nets.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in {clk pclk rst_n presetn test_mode} || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+  set group NULL
+  foreach iterm $iterms {
+    if {[[$iterm getInst] getGroup] ne "NULL"} {
+      set group [[$iterm getInst] getGroup]
+      break
+    }
+  }
+  set timing_net [sta::find_net [$net getName]]
+  if {$timing_net eq "NULL"} {
+    set timing_net [sta::find_net [string map {[ \\[ ] \\]} [$net getName]]]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $timing_net -location [list $x $y] -buffer_name port_buffer
+  if {$group ne "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      $group addInst [$iterm getInst]
+    }
+  }
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers"
 
 # electrical repair and legal placement
 # One tie cell drives every A_BM pin and every reset pin of the flops without a reset, so each load gets its own.
@@ -122,6 +196,9 @@ report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_c
 set slow [sta::find_scene slow]
 puts [format "timing: slow corner worst slack %.3f ns, tns %.3f ns" \
   [expr {[sta::worst_slack_scene $slow max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}]]
+# tap outputs, about 1.5 mm from their registers
+set tap_path [lindex [find_timing_paths -to [get_ports tap_*] -path_delay max -scenes slow] 0]
+puts [format "timing: tap outputs worst slack %.3f ns" [get_property $tap_path slack]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts [format "runtime: global placement %d s, placement with repair %d s" $global_seconds $place_seconds]
 
