@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row gives the case that failed, its severity, what was changed, and the bench run or flow run that covers it. Rows R1 to R12 come from the first round. Rows S1 to S5 come from a second reading of the plan against the requirements. Rows P1 to P3 were found in the first routed pass.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row gives the case that failed, its severity, what was changed, and the bench run or flow run that covers it. Rows R1 to R12 come from the first round. Rows S1 to S5 come from a second reading of the plan against the requirements. Rows P1 to P3 were found in the first routed pass. Rows E1 to E5 come from a review of the interface ECO and the base revision's closure against the records of the second full pass.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - moderate
      - The ECO stage repairs on the SPEF of a sign-off extraction of the routed database.
      - sign-off electrical
+   * - E1
+     - The second pass's latest register sits 0.40 ns above the routed mean clock arrival, and the SRAM clocks were aimed 0.15 ns below a mean from placement estimates with a 0.1 ns tolerance, which gave 0.722 ns of skew. The interface ECO may not touch the clock tree, and the base's timing ECO even upsized SRAM clock drivers.
+     - serious
+     - Early leaves are padded after the tree, each SRAM chain ends beside its macro and is aimed no more than 0.40 ns ahead of the latest register, the timing ECO delays any SRAM or leaf more than 0.45 ns ahead of the latest register on the sign-off's parasitics, and no clock driver is resized. The base is frozen only with skew at 0.55 ns or less at both corners.
+     - the layout check's skew on the base before the ECO starts, and on the ECO revision
+   * - E2
+     - The south and east tap pin sites lie about 1,450 um apart, and nothing held the tap sender at the spine's east end. A tap register moved between the sites on its frozen clock leaf would break the clock slew limit and sit far from the mean arrival.
+     - serious
+     - The 48 tap registers are placed by region at the spine's east end, below the north half of the east edge, and drive the south pins through repeaters in the base. The ECO reroutes and rebuffers those 48 nets and moves no tap register.
+     - the ECO revision's frozen check (no tap register moved), sign-off clocks and port budgets on both revisions
+   * - E3
+     - A pass-through output register drove 335 fF and a capture macro's read data 88 fF, so port and read registers lay away from their pins, because the corridor's soft blockage left the spine open along its whole width.
+     - serious
+     - Placement regions before global placement hold each pass-through stage at its corridor end, each SRAM's read registers in a strip along its pin edge and every other port register at its pin. The layout and placement checks bound each distance.
+     - sign-off electrical, and the CI placement check, seen to fail once on a moved register
+   * - E4
+     - The ECO would start from a base whose netlist differed from the RTL at 781 registers, and the second pass's database mixed stages run at three commits.
+     - serious
+     - Unpacked arrays keep their names through synthesis, and the RTL no longer holds constant or duplicate registers (``runs/rtl_check.rst``). The base is rebuilt from one clean checkout at one commit, and the ECO starts only from a database that passes ``rtl``.
+     - the ``rtl`` check on the base and on the ECO revision, and the run record naming one commit
+   * - E5
+     - The revision's tighter budgets stand in the project's own limits file, which binds first for the pilot and tap ports, so the locked entries are not consulted for them.
+     - moderate
+     - Kept, since the late change's targets are the revision's own. The file holds exactly the requirements' figures (pilot input 3.85 ns, tap output 4.07 ns, modes func, the same driver and load), and the integration notes quote it.
+     - ``signoff validate`` on the revision's files, and the revision's sign-off timing
