@@ -101,11 +101,22 @@ foreach bterm [$block getBTerms] {
       break
     }
   }
-  set timing_net [sta::find_net [$net getName]]
-  if {$timing_net eq "NULL"} {
-    set timing_net [sta::find_net [string map {[ \\[ ] \\]} [$net getName]]]
+  # An output's net may also feed logic inside, such as a scan chain's last flop, so only the port is moved behind
+  # the buffer.
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set port_pin [sta::find_pin [$bterm getName]]
+    if {$port_pin eq "NULL"} {
+      error "place: no timing pin for port [$bterm getName]"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $port_pin] -location [list $x $y] \
+      -buffer_name port_buffer
+  } else {
+    set timing_net [sta::find_net [$net getName]]
+    if {$timing_net eq "NULL"} {
+      set timing_net [sta::find_net [string map {[ \\[ ] \\]} [$net getName]]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $timing_net -location [list $x $y] -buffer_name port_buffer
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $timing_net -location [list $x $y] -buffer_name port_buffer
   if {$group ne "NULL"} {
     foreach iterm [[$bterm getNet] getITerms] {
       $group addInst [$iterm getInst]
