@@ -128,7 +128,8 @@ foreach port {clk pclk} {
 # early leaves
 # The builder balances the gated branches against the free ones coarsely, so a few leaves arrive well ahead of the
 # rest (1.95 ns against a latest register at 2.63 ns in the second pass). A buf_4 ahead of such a leaf's driver delays
-# it by about 0.1 ns, in rounds, until no register is more than 0.40 ns ahead of the latest one at the slow corner.
+# it by about 0.1 ns, in rounds, until no register is more than 0.40 ns ahead of the latest one at the slow corner. A
+# leaf whose own latest register would then pass the latest of all is left alone, or the rounds chase their own tail.
 set_propagated_clock [all_clocks]
 proc leaf_arrivals {} {
   set latest 0.0
@@ -142,9 +143,11 @@ proc leaf_arrivals {} {
     incr count
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
     set name [[$driver getInst] getName]
-    if {![dict exists $leaves $name] || [dict get $leaves $name] > $arrival} {
-      dict set leaves $name $arrival
+    if {![dict exists $leaves $name]} {
+      dict set leaves $name [list $arrival $arrival]
     }
+    lassign [dict get $leaves $name] early late
+    dict set leaves $name [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
   }
   return [list $latest [expr {$total / $count}] $leaves]
 }
@@ -154,8 +157,9 @@ for {set round 0} {$round < 4} {incr round} {
   lassign [leaf_arrivals] latest mean leaves
   set floor [expr {$latest - 0.40e-9}]
   set added 0
-  dict for {name arrival} $leaves {
-    if {$arrival >= $floor} {
+  dict for {name spread} $leaves {
+    lassign $spread arrival late
+    if {$arrival >= $floor || $late + 0.12e-9 > $latest} {
       continue
     }
     set inst [$block findInst $name]

@@ -26,7 +26,8 @@ global_route -start_incremental
 # clocks on routed arrivals
 # The tree stage aims the SRAM clocks and pads early leaves on placement estimates, and the routed tree arrives later
 # and spreads wider. An SRAM or a register leaf more than 0.45 ns ahead of the latest register at the slow corner gets a
-# buf_4 ahead of its last buffer, which delays it by about 0.1 ns without loading the tree.
+# buf_4 ahead of its last buffer, which delays it by about 0.1 ns without loading the tree, unless that would make its
+# own latest sink the latest of all.
 set_propagated_clock [all_clocks]
 set latest 0.0
 set sinks [dict create]
@@ -36,13 +37,16 @@ dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
   if {[[[$pin instance] cell] name] ni [::clock_arrival::macros]} {
     set latest [expr {max($latest, $arrival)}]
   }
-  if {![dict exists $sinks [$driver getName]] || [dict get $sinks [$driver getName]] > $arrival} {
-    dict set sinks [$driver getName] $arrival
+  if {![dict exists $sinks [$driver getName]]} {
+    dict set sinks [$driver getName] [list $arrival $arrival]
   }
+  lassign [dict get $sinks [$driver getName]] early late
+  dict set sinks [$driver getName] [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
 }
 set floor [expr {$latest - 0.45e-9}]
-dict for {name arrival} $sinks {
-  if {$arrival >= $floor} {
+dict for {name spread} $sinks {
+  lassign $spread arrival late
+  if {$arrival >= $floor || $late + 0.12e-9 > $latest} {
     continue
   }
   set driver [$block findInst $name]
