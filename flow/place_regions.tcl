@@ -9,8 +9,11 @@ set row_height 3.78
 set site_width 0.48
 set halo 20.0
 
-# A region gets twice the cell area of its registers, which leaves room for their wiring and for legalization.
+# A region gets twice the cell area of its registers, which leaves room for their wiring and for legalization. The
+# pass-through stages get three times, because each of their registers also has its port buffer in the fence, and 388
+# wires leave each corridor end: at half the area the west end overflowed in global routing.
 set fill 0.5
+set passthrough_fill 0.33
 
 proc cell_area {inst} {
   set master [$inst getMaster]
@@ -301,7 +304,7 @@ lassign [[odb::dbStringProperty_find $block channel_corridor] getValue] - corrid
 foreach name {passthrough_west passthrough_east} {
   set ys [lmap pin [dict get $pins $name] {lindex $pin 1}]
   set span_y1 [snap_row [tcl::mathfunc::max {*}$ys] up]
-  set needed [expr {[members_area $name] / $fill}]
+  set needed [expr {[members_area $name] / $passthrough_fill}]
   set reach [expr {10 * $step}]
   while 1 {
     set boxes {}
