@@ -7,21 +7,6 @@ source flow/load.tcl
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-
-# corridor ends
-# Each corridor end carries the 194 wires between a pass-through stage and the corridor, squeezed between the capture
-# row and the spine's macros, and with the reserves above the west end overflowed by 549 gcells. Those two boxes keep
-# less reserve.
-lassign [[odb::dbStringProperty_find $block channel_corridor] getValue] corridor_x0 corridor_y0 corridor_x1 corridor_y1
-set core [$block getCoreArea]
-foreach {x0 x1} [list [expr {[$core xMin] / double($dbu)}] [expr {[$core xMin] / double($dbu) + 400}] \
-  [expr {[$core xMax] / double($dbu) - 400}] [expr {[$core xMax] / double($dbu)}]] {
-  set box [list $x0 [expr {$corridor_y0 - 160}] $x1 [expr {$corridor_y1 + 160}]]
-  set_global_routing_region_adjustment $box -layer Metal2 -adjustment 0.35
-  set_global_routing_region_adjustment $box -layer Metal3 -adjustment 0.2
-  set_global_routing_region_adjustment $box -layer Metal4 -adjustment 0.1
-  set_global_routing_region_adjustment $box -layer Metal5 -adjustment 0.1
-}
 set start [clock seconds]
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/6_1_congestion.rpt -verbose
