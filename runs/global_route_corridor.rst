@@ -1,0 +1,69 @@
+Global routing at the corridor ends
+===================================
+
+The third full pass was to be the closing run of the base revision: synthesis with the RTL's constant and duplicate registers removed, the port and read registers fenced at their pins, the reset stage, the padded clock tree and the ECO rounds. It was run stage by stage in the working build folder, with eight threads, and every attempt stopped at global routing with overflow at the west end of the pass-through corridor. No attempt reached detailed routing, so there is no routed database of this pass and no sign-off of it.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Slow WNS at placement (ns)
+     - Global-route overflow
+     - Where
+   * - 448fd1e
+     - fences, port buffers on whole nets
+     - -1.366
+     - not run (stopped after the tree)
+     - 
+   * - 58fa0a2
+     - port buffer of an output on the port alone
+     - 0.40 (clk group)
+     - 723
+     - x 0 to 190 um, y 500 to 820 um
+   * - a8b248b
+     - pass-through fences at three times their registers' area
+     - 0.534
+     - 549
+     - the same
+   * - fdb4dbf
+     - lower reserves in two boxes at the corridor ends
+     - 0.534
+     - 3,643
+     - the router then reported 35.5 million tracks of resource against 2.3 million; taken back
+   * - bfaeb5f
+     - each fenced register in a slot of twice its width
+     - 0.450
+     - 659
+     - x 0 to 200 um, y 500 to 800 um
+   * - bfaeb5f, trial
+     - fence four times and slot three times the registers' area
+     - not read
+     - 1,085
+     - the same, and x 100 to 200 um, y 900 um
+
+Lines from the first failing run:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          267471        132042           49.37%             0 /  3 / 209
+   Metal3          507263        274504           54.11%             5 /  0 / 187
+   Metal4          682384        128252           18.79%             0 /  5 / 227
+   Metal5          839583        228847           27.26%             6 /  0 / 100
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Diagnosis
+---------
+
+Every overflowing gcell lies within 200 um of the west edge, between the capture row (capture A, top at 656.8 um) and the angle-state macro (bottom at 936.6 um). The nets named in the congestion report are the pass-through inputs (``soft_in_data``, about half the entries), the west stage's outputs (``passthrough.west_data``) and the nets of the new port buffers. About 60% of the overflowing gcells have no capacity at all: they lie over capture A, where the macro blocks Metal1 to Metal4 and its supply straps take Metal5, so the router was driven there by the demand at the corridor's end. The east end, which carries the same 194 wires, did not overflow, because the rounded-tap macro is set back 150 um from the east edge and leaves room above the corridor there.
+
+Spreading the west stage over a larger fence made the overflow worse, not better, so the stage's own density is not the cause. What remains common to every failing run is the 194 input port buffers, placed at their pins in a column about 45 um wide beside an 81 um span of pins, in front of the west stage. The attempt in progress when this record was written places each port buffer beside its register instead. The second pass, which had neither the fences nor the input buffers, routed without overflow.
+
+Not done
+--------
+
+Detailed routing, the ECO rounds, the layout check and the sign-off were not run on this pass, and the targets of the base revision are not met by any database built from the current scripts.
