@@ -32,4 +32,4 @@ signoff:
 	scripts/signoff.sh
 
 clean:
-	rm -rf $(BUILD)/bte $(BUILD)/signoff
+	rm -rf $(BUILD)/bte $(BUILD)/bte_eco $(BUILD)/signoff

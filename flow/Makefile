@@ -166,3 +166,4 @@ $(BTE)/6_final.gds: $(BTE)/6_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BTE)/logs/6_3_gds.log
 	@if grep -q "ERROR\|WARN.*[Vv]ia" $(BTE)/logs/6_3_gds.log; then rm -f $@; echo "gds: errors or via warnings in 6_3_gds.log"; exit 1; fi
 include flow/views.mk
+include flow/revision.mk

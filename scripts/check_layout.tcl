@@ -417,6 +417,18 @@ if {[catch {
   if {[llength $unordered] > 0} {
     detail "pins: not in bit order along their edge, which the plan leaves free: [join [lsort $unordered] {, }]"
   }
+
+  # pins against the pin order file of the revision
+  source scripts/check_pin_order.tcl
+  set pin_file [dict get {base doc/pins_base.csv eco doc/pins_eco.csv} $revision]
+  foreach miss [compare_pin_order $block [read_pin_order $pin_file]] {
+    lappend misses "$pin_file: $miss"
+  }
+  if {$revision eq "eco"} {
+    foreach miss [check_revision_sides $block [read_pin_order doc/pins_base.csv]] {
+      lappend misses "sides: $miss"
+    }
+  }
 } message]} {
   lappend misses "cannot check: $message"
 }

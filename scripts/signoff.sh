@@ -36,5 +36,14 @@ step layout env CHECK_ODB=build/bte/6_final.odb CHECK_SPEF_SLOW="$out/parasitics
     CHECK_SPEF_FAST="$out/parasitics/fast_1p32V_m40C.spef" \
     openroad -exit -no_init scripts/check_layout.tcl
 
+# the interface ECO revision, from the base's final database
+step revision make revision THREADS="$threads"
+step signoff-revision signoff run signoff/bte_eco.toml -j "$threads" --out build/signoff/bte_eco "${record[@]}"
+step scan-shift-revision scripts/scan_shift.sh build/bte_eco/6_final.odb
+step layout-revision env CHECK_REVISION=eco CHECK_ODB=build/bte_eco/6_final.odb CHECK_WORK=build/layout_check_eco \
+    CHECK_SPEF_SLOW=build/signoff/bte_eco/parasitics/slow_1p08V_125C.spef \
+    CHECK_SPEF_FAST=build/signoff/bte_eco/parasitics/fast_1p32V_m40C.spef \
+    openroad -exit -no_init scripts/check_layout.tcl
+
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,102 @@
+set ::clock_tree_built 1
+set stage_input 6_0_base.odb
+source flow/load.tcl
+source flow/revision/procs.tcl
+source scripts/check_pin_order.tcl
+
+set clock_cells [hold_clock_tree $block]
+set clock_places [cell_places $clock_cells]
+
+set start [clock seconds]
+remove_fillers
+set before [cell_places [$block getInsts]]
+global_route -start_incremental
+
+# base repeaters on the tap nets
+# Each tap output is walked back from its pin through buffers to its register, and those buffers are removed. The
+# register is not moved, so it keeps its clock leaf and its place in the scan chain.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers $cell 1
+}
+set tap_ports [get_ports tap_*]
+set repeaters {}
+foreach port $tap_ports {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "tap_bus: [get_full_name $port] has no driver"
+    }
+    set inst [$driver getInst]
+    set instance [stage_instance [$inst getName]]
+    if {[dict exists $registers $instance]} {
+      break
+    }
+    if {![get_property $instance is_buffer]} {
+      error "tap_bus: [get_full_name $port] is driven through [$inst getName] ([[$inst getMaster] getName]),\
+        neither a buffer nor a register"
+    }
+    lappend repeaters [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+# remove_buffers without a name strips every buffer of the design, the clock tree too.
+set count [llength [$block getInsts]]
+if {[llength $repeaters] > 0} {
+  remove_buffers {*}[lsort -unique $repeaters]
+}
+set removed [expr {$count - [llength [$block getInsts]]}]
+if {$removed != [llength [lsort -unique $repeaters]]} {
+  error "tap_bus: $removed cells removed for [llength [lsort -unique $repeaters]] repeaters"
+}
+puts "tap_bus: [llength $tap_ports] tap outputs, $removed repeaters removed"
+
+# tap pins from the pin order file
+set pin_order [read_pin_order doc/pins_eco.csv]
+set die [$block getDieArea]
+set tap_nets {}
+foreach port $tap_ports {
+  set name [get_full_name $port]
+  if {![dict exists $pin_order $name]} {
+    error "tap_bus: doc/pins_eco.csv does not list $name"
+  }
+  lassign [dict get $pin_order $name] edge layer position
+  switch $edge {
+    west {set location [list 0 $position]}
+    east {set location [list [expr {[$die xMax] / double($dbu)}] $position]}
+    south {set location [list $position 0]}
+    north {set location [list $position [expr {[$die yMax] / double($dbu)}]]}
+  }
+  set size [expr {$edge in {west east} ? {1.0 0.2} : {0.2 0.72}}]
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+  lappend tap_nets [[$block findBTerm $name] getNet]
+}
+set misses [compare_pin_order $block $pin_order]
+if {[llength $misses] > 0} {
+  error "tap_bus: the pins differ from doc/pins_eco.csv:\n[join [lrange $misses 0 19] \n]"
+}
+
+# buffering for the new pins
+estimate_parasitics -placement
+report_stage 6_1_taps_before
+report_ports
+repair_design -slew_margin 10 -cap_margin 10
+
+legalize_changed $block $before
+clear_changed_wires $block $before $tap_nets
+global_route -end_incremental -congestion_report_file $reports/6_1_taps_congestion.rpt
+check_placement -verbose -report_file_name $reports/6_1_taps_check.rpt
+global_connect
+assert_clock_tree $block $clock_places
+puts [format "runtime: tap bus %d s" [expr {[clock seconds] - $start}]]
+
+estimate_parasitics -placement
+report_stage 6_1_taps
+report_ports
+write_db $::env(BTE_BUILD)/6_1_grt.odb
