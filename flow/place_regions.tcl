@@ -365,10 +365,6 @@ dict for {name boxes} $region_boxes {
       [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   }
 
-  # Each register takes a slot of its width over the fill, so that the fence is not packed solid at its pins: packed
-  # at the pins, the west pass-through stage overflowed in global routing.
-  set slot_fill [expr {[string match passthrough_* $name] ? 0.5 : 0.8}]
-
   # members in order along their edge
   set targets {}
   foreach inst [dict get $members $name] {
@@ -383,7 +379,7 @@ dict for {name boxes} $region_boxes {
   foreach entry $order {
     set inst [lindex $entry 0]
     lassign [dict get $targets $inst] target_x target_y
-    set width [expr {[[$inst getMaster] getWidth] / double($dbu) / $slot_fill + 2 * $padding}]
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu) + 2 * $padding}]
     set best {}
     set index 0
     foreach segment $segments {
