@@ -317,3 +317,26 @@ Interface ECO
 -------------
 
 The late change moves the 48 tap pins from the south edge to the north half of the east edge and tightens the pilot and tap budgets to 3.85 and 4.07 ns. It is made by ECO on the routed database of the base revision, with the clock tree, macros, west and north pins and the pass-through pin order unchanged, and at most 4% of standard cells added or moved. The 48 tap registers are the exception to placing port registers at their pins. They stand in a region at the spine's east end, between the rounded-tap macro's halo and the east edge, from 854.28 to 907.20 um high, just above mid-height (827.82 um). The ECO revision puts the tap pins on the east edge beside this region, 41 to 121 um from the registers, so the ECO never moves them. In the base revision the south pins lie 1,482 to 1,520 um from the registers, so each tap register drives a buf_8 beside it and repair buffers the rest of the wire. At placement the tap outputs keep 1.73 ns of slack against their 3.33 ns budget (func, slow corner).
+
+The pin move needs no RTL change, so ``eco/`` holds no patch. ``make revision`` copies the base's final database and netlist, which are the revision's frozen start and the reference of ``equiv``, and sets both clock trees dont_touch cell by cell and net by net. Each tap output is traced back from its pin to its register and the repeaters between them are removed. The tap pins are placed from ``doc/pins_eco.csv`` on Metal3 in bus order from south to north, 2.52 um apart from 840.00 to 958.44 um, beside the set-back rounded-tap macro. The new nets are buffered with every other cell locked, only the changed nets are routed again, and ECO rounds on the revision's own parasitics follow, as in the base, without touching the clock tree. The revision's constraints differ from the base's only in the two budgets, which ``signoff/bte_eco.limits.toml`` holds ahead of the locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept by the frozen check
+     - Meaning
+     - Except
+   * - ports, logic
+     - the port list, the registers and their next-state logic
+     - none
+   * - clock_tree
+     - every clock cell, its place and its sinks
+     - none
+   * - placement
+     - every cell of the base in its place, macros included
+     - none
+   * - pins, pin_order
+     - pin shapes, edges and order
+     - the 48 tap pins, which move to the east edge
+
+At most 4% of the standard cells may be added or moved. The goal ``eco_cell_share_pct`` counts added, moved and resized cells against the base's count. On the second pass's database the revision added 100 cells and moved, resized or removed none, which is 0.12%. Once the base has its tap repeaters, the placement item needs an except for them, since the ECO removes them.

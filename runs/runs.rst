@@ -116,3 +116,83 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0 router
      - 52.6%
      - second_pass.rst
+   * - rtl check, synthesized netlist
+     - 44d24f9
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 539 of 7,689 registers listed
+     - rtl_check.rst
+   * - rtl check after the RTL fixes
+     - 03885c2
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 of 7,561 listed
+     - rtl_check.rst
+   * - placement with fences
+     - 448fd1e
+     - detailed placement
+     - 0.526 (clk)
+     - 0.000
+     - not timed
+     - 
+     - 
+     - 49.1%
+     - place_regions.rst
+   * - ECO rounds on the second pass
+     - 2a4d8fe
+     - ECO, two rounds
+     - 0.270
+     - 0.000
+     - 0.016
+     - 
+     - 
+     - 52.9%
+     - eco_rounds.rst
+   * - third pass, port buffers per port
+     - 58fa0a2
+     - global route
+     - 0.40 (clk)
+     - 0.000
+     - 0.079
+     - 723
+     - 
+     - 49.4%
+     - global_route_corridor.rst
+   * - third pass, larger pass-through fences
+     - a8b248b
+     - global route
+     - 0.534
+     - 0.000
+     - 0.146
+     - 549
+     - 
+     - 49.4%
+     - global_route_corridor.rst
+   * - third pass, corridor-end reserves
+     - fdb4dbf
+     - global route
+     - 0.534
+     - 0.000
+     - 0.146
+     - 3,643
+     - 
+     - 49.4%
+     - global_route_corridor.rst
+   * - third pass, register slots
+     - bfaeb5f
+     - global route
+     - 0.450
+     - 0.000
+     - 
+     - 659
+     - 
+     - 
+     - global_route_corridor.rst

@@ -27,26 +27,31 @@ Figures are from the second full pass unless the last column says otherwise. Sig
 | Clock-pin slew, typical corner | 150 ps | met | sign-off `clocks` |
 | Static IR drop | 3% per rail | 0.10% (VDD), 0.10% (VSS) | sign-off `ir` |
 | Power | | 97.7 mW, typical corner, workload | sign-off `power` |
-| DRC, LVS, antennas, routing | clean | clean (the deck's density rules not checked) | sign-off |
+| DRC, LVS, antennas, routing | clean | clean (no fill, so the density rules are left to the chip) | sign-off |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: open rtl, slack, electrical | `runs/second_pass.rst` |
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the reference model, the full RTL at full size, and the self-checking bench, whose runs pass on the RTL and, through the sign-off's gate-level runs, on the synthesized and final netlists from random and all-ones starts. Coverage (99.6% of lines, 98.6% of branches) and mutants pass their bars. The flow runs from synthesis to GDS at full size, and `make signoff` has rebuilt the layout from a clean checkout and run the full sign-off with the project's own checks. Setup and hold are met in all three modes at every corner; equivalence, crossings, clocks, power, IR drop, DRC, LVS, antennas and routing pass.
+The design is not signed off. The figures above are those of the second full pass, the last one that reached GDS and a full sign-off. The scripts have changed since, to fix each class of miss at its cause, and no database built from the current scripts has been routed.
 
-RTL freeze is declared at commit a6e52f3 (tag `rtl-freeze`). The outline is fixed from the first routed pass: die 2483.52 x 1655.64 um (die_area_um2 4,111,815), core 2463.36 x 1632.96 um at margins of 10.08 um and 11.34 um, 3:2, which put that pass's 1,259,110 um2 of standard cells and 827,918 um2 of macros at 51.9%; the second pass lands at 52.6%. RTL changes from here on need a reason from a report, a review or a failing test.
+Closed since the second pass (each with its record):
 
-The design is not signed off. Open (the sign-off items among them stand in `signoff/pending`):
+- Register comparison with the RTL: unpacked arrays keep their names through synthesis, and the RTL no longer holds constant or duplicate registers. On the synthesized netlist the `rtl` check lists 0 of 7,561 registers, against 781 (`runs/rtl_check.rst`). The bench passes all twelve runs on the changed RTL.
+- Reset distribution: a stage of its own builds a balanced tree of buf_16 and buf_8 from a synchronizer placed at the load centroid. Recovery after global route on the frozen outline is 4.94 ns against 0.66 ns (`runs/reset_tree.rst`).
+- Port and SRAM read registers are fenced at their pins, and the tap registers stand at the spine's east end for the interface ECO. The worst register-to-pin distance at placement falls from 2,626 to 129 um (`runs/place_regions.rst`). The layout and placement checks bound it (200 um to a port pin, 60 um to a macro pin).
+- The timing ECO runs in rounds on the sign-off's parasitics, gives over-limit nets a buffer at their driver, and aims the clock of each SRAM and early leaf on routed arrivals. Tried on the second pass's database, two rounds cleared every slew miss and brought clk skew from 0.722 to 0.498 ns (`runs/eco_rounds.rst`).
+- The bench's known gaps are closed inside its twelve runs (`runs/bench_gaps.rst`).
+- The interface ECO revision (`make revision`, `signoff/bte_eco.toml`) and the hand-off views (`make views`) are built by make. A trial revision on the second pass's database passed frozen (0.12% of cells added), slack, clocks, routing, antennas, equiv and gatesim.
 
-- Recovery on the core reset: electrical repair built the reset net as a chain of weak fanout buffers. A reset tree of strong buffers is still to be built.
-- Electrical: one ECO round on the sign-off's parasitics left 15 slew and 25 load misses, because it sized new nets by wire-load models. A second round is still to run.
-- Clock skew: 0.72 ns at the slow corner against 0.6 ns, between bank 1's SRAM clock and a capture read register (`runs/second_pass.rst`).
-- The sign-off's register comparison with the RTL (`rtl`) lists 781 registers, around registers that synthesis merged. The synthesized and final netlists are equivalent and the bench passes on both, but the cause is not yet fully read.
-- Size: the design is about twice the planned 32,000 cells (`runs/synthesis_size.rst`).
+Open:
+
+- Global routing of the current placement overflows at the west end of the pass-through corridor (549 to 1,085 gcells in five attempts, `runs/global_route_corridor.rst`). Until it is cleared there is no routed base database, so `slack`, `electrical`, the skew item of the layout check and `rtl` on a layout stand in `signoff/pending` with the second pass's figures.
+- `doc/pins_base.csv` holds the second pass's pins. The floorplan now gives the pilot, steering and APB pins spans of their own, so the file must be renewed from the next base layout, or the floorplan must place pins from it.
+- The electrical check also asks for a buffer at every switching port (177 ports lacked one at the second pass). Port buffers are now inserted at placement, and are among the suspects of the corridor overflow.
 - Frame spacing: the 2,100-cycle retrain bound holds only when boresight blocks are at least 1,100 cycles apart. The requirements give no frame spacing, and this stays an open question to the block owner.
-- Not built yet: the hand-off views and the interface ECO revision. The design is one level, so flat timing across levels does not arise.
+- DRC: the block is delivered without metal fill, which the chip adds at its own level, so the deck's density rules are not run on the block.
 
-Known weaknesses of the bench: the capture burst is swept over the trainer's 16 word phases by varied spacing, so full phase coverage is probable but not shown at the top level; merged `TAP_RESEND` requests are seldom forced; rate saturation in the angle loop is not reached; `STATUS` is only partly checked; clearing `CTRL.ENABLE` with work in flight is not exercised; bits 13 to 15 of `DROP_COUNT` are never reached. One control mutant survives (bank L's read enable held during writes), which changes no output. The four-state run sees one steering command and one tap update with zero or unit data.
+Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 65,535 are never reached, bits 0 and 1 of `STATUS` are checked only together, and a write-back that waits for a send is reached at one point only. One control mutant survives (bank L's read enable held during writes), which changes no output. The four-state run sees one steering command and one tap update with zero or unit data.
 
 ## Layout of the repository
 
@@ -60,7 +65,7 @@ Known weaknesses of the bench: the capture burst is swept over the trainer's 16 
 | `flow/` | synthesis settings and the stages from floorplan to ECO and GDS |
 | `scripts/` | own checks (floorplan, layout targets, scan shift, four-state run), the CI and sign-off sequences |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, plan, design review |
+| `doc/` | specification, plan, design review, integration notes, pin order of each revision |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -75,4 +80,6 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off group
 
 The CI sequence was last run through `.ci/run` in a fresh clone of commit a6e52f3, with an empty `HOME` and four threads, and ended `ci: 6 passed, 0 failed` in 14 minutes.
 
-Stages, each saving a database in `build/bte/`: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair`, `test_hold`, `global_route`, `detail_route`, `eco` and `gds`. A stage runs again when the content of one of its inputs changes. `make cases` regenerates the bench inputs.
+Stages, each saving a database in `build/bte/`: `make synth`, `floorplan`, `pdn`, `place`, `reset`, `cts`, `repair`, `test_hold`, `global_route`, `detail_route`, `eco` and `gds`. A stage runs again when the content of one of its inputs changes. `make cases` regenerates the bench inputs.
+
+`make revision` builds the interface ECO revision in `build/bte_eco` from the base's final database, and `signoff/bte_eco.toml` signs it off; `make signoff` runs both. `make views` writes the hand-off views of both revisions (GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist with and without supplies, SPEF per corner, SDC per mode) to `build/bte/views` and `build/bte_eco/views`, and reads each model back against the flat block (`doc/integration.rst`).
