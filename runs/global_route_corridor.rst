@@ -61,7 +61,7 @@ Diagnosis
 
 Every overflowing gcell lies within 200 um of the west edge, between the capture row (capture A, top at 656.8 um) and the angle-state macro (bottom at 936.6 um). The nets named in the congestion report are the pass-through inputs (``soft_in_data``, about half the entries), the west stage's outputs (``passthrough.west_data``) and the nets of the new port buffers. About 60% of the overflowing gcells have no capacity at all: they lie over capture A, where the macro blocks Metal1 to Metal4 and its supply straps take Metal5, so the router was driven there by the demand at the corridor's end. The east end, which carries the same 194 wires, did not overflow, because the rounded-tap macro is set back 150 um from the east edge and leaves room above the corridor there.
 
-Spreading the west stage over a larger fence made the overflow worse, not better, so the stage's own density is not the cause. What remains common to every failing run is the 194 input port buffers, placed at their pins in a column about 45 um wide beside an 81 um span of pins, in front of the west stage. A sixth attempt, run from the working tree and not committed, placed each port buffer beside its register instead of at its pin, and global routing still overflowed in the same place, so the stacking of the buffers is not the cause either. The slots of bfaeb5f were taken back (fd5dabd), since they did not help and put ``soft_out_frame`` 221 um from its pin, over the placement check's bound, which failed CI. The second pass, which had neither the fences nor the input buffers, routed without overflow. The next candidates are the pins themselves (194 in 81 um beside capture A, where the first pass had the corridor's pins spread wider) and the west end's share of the spine logic under the angle-state macro, to be judged at global route.
+Spreading the west stage over a larger fence made the overflow worse, not better, so the stage's own density is not the cause. What remains common to every failing run is the 194 input port buffers, placed at their pins in a column about 45 um wide beside an 81 um span of pins, in front of the west stage. A sixth attempt, run from the working tree on top of bfaeb5f and not committed, placed each port buffer beside its register instead of at its pin. Global routing then ended with 20 overflowing gcells (Metal2 to Metal5 total, 2 horizontal at most in one gcell), against 659, so the column of port buffers stacked at the pins is the main cause, and this placement of the buffers is the next step. The slots of bfaeb5f were taken back (fd5dabd), since they did not help and put ``soft_out_frame`` 221 um from its pin, over the placement check's bound, which failed CI. The second pass, which had neither the fences nor the input buffers, routed without overflow. The remaining candidates for the last 20 gcells are the pins themselves (194 in 81 um beside capture A, where the first pass had the corridor's pins spread wider) and the west end's share of the spine logic under the angle-state macro, to be judged at global route.
 
 Not done
 --------

@@ -196,3 +196,13 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 
      - 
      - global_route_corridor.rst
+   * - third pass, port buffers beside their registers (working tree)
+     - bfaeb5f
+     - global route
+     - 
+     - 
+     - 
+     - 20
+     - 
+     - 
+     - global_route_corridor.rst

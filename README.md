@@ -45,9 +45,9 @@ Closed since the second pass (each with its record):
 
 Open:
 
-- Global routing of the current placement overflows at the west end of the pass-through corridor (549 to 1,085 gcells in five attempts, `runs/global_route_corridor.rst`). Until it is cleared there is no routed base database, so `slack`, `electrical`, the skew item of the layout check and `rtl` on a layout stand in `signoff/pending` with the second pass's figures.
+- Global routing of the current placement overflows at the west end of the pass-through corridor (549 to 1,085 gcells in five attempts; 20 in a sixth, uncommitted attempt that puts each port buffer beside its register rather than at its pin, `runs/global_route_corridor.rst`). Until it is cleared there is no routed base database, so `slack`, `electrical`, the skew item of the layout check and `rtl` on a layout stand in `signoff/pending` with the second pass's figures.
 - `doc/pins_base.csv` holds the second pass's pins. The floorplan now gives the pilot, steering and APB pins spans of their own, so the file must be renewed from the next base layout, or the floorplan must place pins from it.
-- The electrical check also asks for a buffer at every switching port (177 ports lacked one at the second pass). Port buffers are now inserted at placement, and are among the suspects of the corridor overflow.
+- The electrical check also asks for a buffer at every switching port (177 ports lacked one at the second pass). Port buffers are now inserted at placement; stacked at the west pins, they are the main cause of the corridor overflow.
 - Frame spacing: the 2,100-cycle retrain bound holds only when boresight blocks are at least 1,100 cycles apart. The requirements give no frame spacing, and this stays an open question to the block owner.
 - DRC: the block is delivered without metal fill, which the chip adds at its own level, so the deck's density rules are not run on the block.
 
