@@ -77,9 +77,11 @@ foreach register [dict get $members tap] {
 source flow/scan_stitch.tcl
 
 # port buffers
-# The sign-off wants a buffer at every port that switches. Each one stands at its pin and joins the fence of the port
-# register behind it, so that legalization keeps it there. The clock pins get their root buffers in the tree stage and
-# the reset pins theirs in the reset stage, which finds its synchronizers through the bare reset and test_mode nets.
+# The sign-off wants a buffer at every port that switches. A port with a fenced register behind it gets its buffer
+# beside that register, in the register's fence; any other port gets its buffer at the pin. Stacked at the pins, the
+# 194 buffers of the pass-through's west end stood in a column in front of the stage and overflowed global routing
+# there (runs/global_route_corridor.rst). The clock pins get their root buffers in the tree stage and the reset pins
+# theirs in the reset stage, which finds its synchronizers through the bare reset and test_mode nets.
 set core [$block getCoreArea]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -98,6 +100,9 @@ foreach bterm [$block getBTerms] {
   foreach iterm $iterms {
     if {[[$iterm getInst] getGroup] ne "NULL"} {
       set group [[$iterm getInst] getGroup]
+      lassign [[$iterm getInst] getLocation] register_x register_y
+      set x [expr {$register_x / double($dbu)}]
+      set y [expr {$register_y / double($dbu)}]
       break
     }
   }
