@@ -3,9 +3,12 @@ set stage_input 5_test.odb
 source flow/load.tcl
 
 # global route
-# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve.
+# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve. Metal3 keeps a smaller one: at the west
+# end of the spine the pass-through's 194 bits, the angle loop's read data and the spine's own nets all run east, and
+# with half of Metal3 reserved that end overflowed in 124 horizontal gcells by one or two tracks
+# (runs/global_route_corridor.rst).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set start [clock seconds]
 pin_access
