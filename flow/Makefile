@@ -167,3 +167,4 @@ $(BTE)/6_final.gds: $(BTE)/6_final.odb
 	@if grep -q "ERROR\|WARN.*[Vv]ia" $(BTE)/logs/6_3_gds.log; then rm -f $@; echo "gds: errors or via warnings in 6_3_gds.log"; exit 1; fi
 include flow/views.mk
 include flow/revision.mk
+include flow/paths.mk
