@@ -206,3 +206,23 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 
      - 
      - global_route_corridor.rst
+   * - third pass, port buffers beside their registers
+     - dc24ec5
+     - global route
+     - 0.534
+     - 0.000
+     - 
+     - 140
+     - 
+     - 49.4%
+     - global_route_corridor.rst
+   * - third pass, Metal3 reserve 0.35
+     - af7498e
+     - global route, after repair
+     - -0.126
+     - -0.228
+     - 0.046
+     - 0
+     - 
+     - 
+     - global_route_corridor.rst
