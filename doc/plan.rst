@@ -294,6 +294,10 @@ Each region holds at least twice the cell area of its registers. The flow puts e
 
 The bound on a register's distance from its pin follows from the load limits. The output of a port register may drive 300 fF (the max_capacitance of the scan flop, which binds before the 600 fF of the buf_2 that drives an input), and an ``A_DOUT`` pin 64 fF. The estimated load is held to a fifth of the limit, so that a route five times as long as the distance still meets it. A fifth of a port's limit is 60 fF, which after 20 fF of external load and about 3 fF of pins leaves wire for 216 um at the flow's wire model of 0.173 fF per um. A fifth of an ``A_DOUT`` pin's limit is 12.8 fF, which after the register's 2.6 fF leaves wire for 59 um. The bounds are therefore 200 um from a port pin and 60 um from an ``A_DOUT`` pin, measured from pin to pin along x and y. The routed port and read nets of the second pass carried 0.17 to 0.19 fF per um of distance at the median and at most 0.47 fF at the 99th percentile, within the factor of five. The placement check in CI and the layout check at sign-off print the worst distance of each region and fail above the bound. The tap registers are measured to their region instead of their pins.
 
+Every switching port has a buf_4 of its own, as the sign-off's electrical check asks, except the clock and reset pins, whose buffers the tree and reset stages place. A port with a fenced register behind it gets its buffer beside that register, inside the fence, so the long wire runs between the pin and the buffer. Stacked at the pins, the 194 buffers of the west pass-through stage stood in a column 45 um wide in front of the stage and overflowed global routing there (``runs/global_route_corridor.rst``).
+
+Global routing holds back 65% of Metal2, 35% of Metal3 and 15% of Metal4 and Metal5 for the detailed router, whose time rises most with crowding on Metal2 and Metal3. At the west end of the spine the pass-through's 194 bits, the angle loop's read data and the spine's own nets all run east over about 280 um between the capture row and the angle-state macro; with half of Metal3 held back, that end lacked one or two horizontal tracks in 124 gcells of 7.2 um, and the smaller Metal3 reserve gives it about 2.5 more.
+
 Power grid
 ----------
 
