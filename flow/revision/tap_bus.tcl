@@ -10,7 +10,6 @@ set clock_places [cell_places $clock_cells]
 set start [clock seconds]
 remove_fillers
 set before [cell_places [$block getInsts]]
-global_route -start_incremental
 
 # base repeaters on the tap nets
 # Each tap output is walked back from its pin through buffers to its register, and those buffers are removed. The
@@ -46,6 +45,16 @@ foreach port $tap_ports {
   }
 }
 
+# The nets around the repeaters lose their wires first, and the incremental route starts after the removal: removed
+# inside it, on the base's routed nets, the router stopped with GRT-0703 (no segment at a pin position).
+foreach name [lsort -unique $repeaters] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 # remove_buffers without a name strips every buffer of the design, the clock tree too.
 set count [llength [$block getInsts]]
 if {[llength $repeaters] > 0} {
@@ -56,6 +65,7 @@ if {$removed != [llength [lsort -unique $repeaters]]} {
   error "tap_bus: $removed cells removed for [llength [lsort -unique $repeaters]] repeaters"
 }
 puts "tap_bus: [llength $tap_ports] tap outputs, $removed repeaters removed"
+global_route -start_incremental
 
 # tap pins from the pin order file
 set pin_order [read_pin_order doc/pins_eco.csv]
