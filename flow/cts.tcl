@@ -298,6 +298,44 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# clock buffers in the fences
+# Clock buffers join no fence, so legalization pushed the leaves of fenced registers out of their fences. In the west
+# pass-through stage, leaf buffers ended 150 to 250 um from their registers, some below the capture macro, which left
+# those registers 0.5 ns late and 208 ps of clock slew at the typical corner on the routed database. A clock buffer whose
+# loads lie mostly in one fence now joins it, and a buffer that drives only such a buffer follows it.
+set joined 0
+while {1} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads 0
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        set group [[$iterm getInst] getGroup]
+        if {$group ne "NULL"} {
+          dict incr groups [$group getName]
+        }
+      }
+    }
+    dict for {name count} $groups {
+      if {2 * $count > $loads} {
+        [$block findGroup $name] addInst $inst
+        incr added
+      }
+    }
+  }
+  incr joined $added
+  if {$added == 0} {
+    break
+  }
+}
+puts "cts: $joined clock buffers joined the fences of their loads"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
