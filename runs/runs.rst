@@ -226,3 +226,23 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 
      - 
      - global_route_corridor.rst
+   * - third pass, closing run (clean checkout)
+     - c6def52
+     - sign-off
+     - 0.003
+     - 0.000
+     - 0.048
+     - 0
+     - 0
+     - 54.7%
+     - third_pass.rst, paths_base.rst
+   * - tree stage with clock buffers in their loads' fences
+     - 583ff2a
+     - global route
+     - -1.276 (before repair)
+     - -12.535
+     - 
+     - 0
+     - 
+     - 
+     - third_pass.rst
