@@ -4,50 +4,50 @@
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed database of the second full pass (`runs/second_pass.rst`), built by `make signoff` in a fresh clone at the commits that record names. Macros are green, signal wires are shown, and the supply straps are hidden.
+The picture is the final database of the closing run (`runs/third_pass.rst`): `make signoff` in a fresh clone at commit c6def52 with an empty build folder. Macros are the brown blocks in four rows, the blue band across the middle is the pass-through corridor with its register stages at both ends, pins are red, and the placement density is drawn in colour from blue (empty) to red (full). Signal wires and the supply straps are hidden.
 
 ## Targets and results
 
-Figures are from the second full pass unless the last column says otherwise. Sign-off figures use extracted parasitics at the slow, typical and fast corners in the modes func, capture and shift; power is at the typical corner on the workload's activity.
+Figures are from the closing run (`runs/third_pass.rst`, commit c6def52) of the base revision. Sign-off figures use extracted parasitics at the slow, typical and fast corners in the modes func, capture and shift; power is at the typical corner on the workload's activity. The interface ECO revision has not been built on this base yet (see Status).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock 7.407 ns, APB 20 ns, scan 40 ns: setup and hold | met | met in every mode and corner | sign-off `slack` |
-| Recovery and removal | met | recovery -0.288 ns on 29 reset pins (func, slow) | sign-off `slack` |
-| Slew, load and fanout | Liberty and SDC | 15 pins over in slew, 25 in load | sign-off `electrical` |
+| Core clock 7.407 ns, APB 20 ns, scan 40 ns: setup and hold | met | met in every mode and corner: setup +0.003 ns (func, slow), hold +0.048 ns (fast) | sign-off `slack` |
+| Recovery and removal | met | met in every mode and corner | sign-off `slack` |
+| Slew, load and fanout | Liberty and SDC | one pin 0.7 ps over in slew (`reciprocal_table` A_DIN[6], 0.5959 ns against 0.5952) | sign-off `electrical` |
+| Register comparison with the RTL | equal | all 7,533 registers equal | sign-off `rtl` |
 | Pilot symbols a cycle | 2.0 | 2.0 | bench `workload` |
 | Steering latency | 80 cycles | 48 cycles | bench `workload` |
 | Retrain latency (frame condition met) | 2,100 cycles | 1,082 cycles | bench `workload` |
 | Pass-through latency | exactly 2 cycles | 2 | bench `workload` |
-| Standard cells | about 32,000 (estimate) | 61,925 at synthesis | sign-off `size` |
-| Utilization (final layout) | 52%, within one point | 52.6% | `check_layout` |
+| Standard cells | about 32,000 (estimate) | 61,954 at synthesis, 87,536 placed | sign-off `size`, `check_layout` |
+| Utilization (final layout) | 52%, within one point | 54.7% (49.4% at placement) | `check_layout` |
 | Aspect ratio | 3:2 | 2483.52 x 1655.64 um die, 1.500:1 | `check_layout` |
-| Clock insertion delay | 3.0 ns | 2.63 ns (clk, slow), 1.36 ns (pclk, slow) | `check_layout` |
-| Clock skew | 0.6 ns | 0.72 ns (clk, slow), 0.45 ns (clk, fast), 0.31 ns (pclk, slow) | `check_layout` |
-| Clock-pin slew, typical corner | 150 ps | met | sign-off `clocks` |
-| Static IR drop | 3% per rail | 0.10% (VDD), 0.10% (VSS) | sign-off `ir` |
-| Power | | 97.7 mW, typical corner, workload | sign-off `power` |
+| Port and read registers at their pins | 200 um (port), 60 um (SRAM) | 129.4 um, 34.2 um at most | `check_layout` |
+| Clock insertion delay | 3.0 ns | 3.146 ns (clk, slow), 1.581 ns (clk, fast), 1.189 ns (pclk, slow) | `check_layout` |
+| Clock skew | 0.6 ns (0.55 ns for the base) | 0.632 ns (clk, slow), 0.451 ns (clk, fast), 0.239 ns (pclk, slow) | `check_layout` |
+| Clock-pin slew, typical corner | 150 ps | 208 ps at 8 of 7,533 pins | sign-off `clocks` |
+| Pilot input and tap output slack (base budgets) | met | +2.479 ns and +0.611 ns (func, slow) | `runs/paths_base.rst` |
+| Static IR drop | 3% per rail | 0.17% (2.06 mV) | sign-off `ir` |
+| Power | | 114.6 mW, of which 46.4 mW clock, typical corner, workload | sign-off `power` |
 | DRC, LVS, antennas, routing | clean | clean (no fill, so the density rules are left to the chip) | sign-off |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: open rtl, slack, electrical | `runs/second_pass.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: clocks, electrical, record | `runs/third_pass.rst` |
 
 ## Status
 
-The design is not signed off. The figures above are those of the second full pass, the last one that reached GDS and a full sign-off. The scripts have changed since, to fix each class of miss at its cause, and no database built from the current scripts has been routed.
+The design is not signed off. The closing run of the base revision, from a clean checkout at c6def52, reached GDS and a full sign-off. Closed there, each against the second pass:
 
-Closed since the second pass (each with its record):
+- Recovery and removal: the reset stage's balanced tree; met in every mode and corner.
+- Register comparison with the RTL: `rtl` passes on the layout's netlist (781 registers differed at the second pass).
+- Port and SRAM read registers stand at their pins (worst 129.4 um and 34.2 um), and global routing ends without overflow at the corridor's ends (`runs/global_route_corridor.rst`).
+- Slew and load: from 15 and 25 misses to one slew miss of 0.7 ps, through three ECO rounds on the sign-off's parasitics.
+- Setup and hold in every mode and corner, DRC, LVS, antennas, routing, IR drop, equivalence, gate-level runs, scan shift and the four-state run.
 
-- Register comparison with the RTL: unpacked arrays keep their names through synthesis, and the RTL no longer holds constant or duplicate registers. On the synthesized netlist the `rtl` check lists 0 of 7,561 registers, against 781 (`runs/rtl_check.rst`). The bench passes all twelve runs on the changed RTL.
-- Reset distribution: a stage of its own builds a balanced tree of buf_16 and buf_8 from a synchronizer placed at the load centroid. Recovery after global route on the frozen outline is 4.94 ns against 0.66 ns (`runs/reset_tree.rst`).
-- Port and SRAM read registers are fenced at their pins, and the tap registers stand at the spine's east end for the interface ECO. The worst register-to-pin distance at placement falls from 2,626 to 129 um (`runs/place_regions.rst`). The layout and placement checks bound it (200 um to a port pin, 60 um to a macro pin).
-- The timing ECO runs in rounds on the sign-off's parasitics, gives over-limit nets a buffer at their driver, and aims the clock of each SRAM and early leaf on routed arrivals. Tried on the second pass's database, two rounds cleared every slew miss and brought clk skew from 0.722 to 0.498 ns (`runs/eco_rounds.rst`).
-- The bench's known gaps are closed inside its twelve runs (`runs/bench_gaps.rst`).
-- The interface ECO revision (`make revision`, `signoff/bte_eco.toml`) and the hand-off views (`make views`) are built by make. A trial revision on the second pass's database passed frozen (0.12% of cells added), slack, clocks, routing, antennas, equiv and gatesim.
+Open, with the cause found in the record:
 
-Open:
-
-- Global routing of the current placement overflows at the west end of the pass-through corridor (549 to 1,085 gcells in five attempts; 20 in a sixth, uncommitted attempt that puts each port buffer beside its register rather than at its pin, `runs/global_route_corridor.rst`). Until it is cleared there is no routed base database, so `slack`, `electrical`, the skew item of the layout check and `rtl` on a layout stand in `signoff/pending` with the second pass's figures.
-- `doc/pins_base.csv` holds the second pass's pins. The floorplan now gives the pilot, steering and APB pins spans of their own, so the file must be renewed from the next base layout, or the floorplan must place pins from it.
-- The electrical check also asks for a buffer at every switching port (177 ports lacked one at the second pass). Port buffers are now inserted at placement; stacked at the west pins, they are the main cause of the corridor overflow.
+- Clock tree: on the routed database the clock arrived at 2.10 to 3.11 ns against 2.10 to 2.58 ns estimated at the tree stage. Leaf buffers of fenced registers were legalized out of their fences (up to 250 um away, below a macro), which also gives the 208 ps clock slew, and upper tree nets cross macro rows. The ECO's clock aim then padded 3,366 leaves towards the late registers, which brought skew from about 1.0 to 0.632 ns but pushed insertion to 3.146 ns and utilization to 54.7%. Since 583ff2a the tree stage puts clock buffers into their loads' fences (global routing then passes; not yet routed further). The ECO's aim still has to be rewritten to bring the late branches down instead of padding the rest.
+- `record`: `runs/signoff.csv` held the second pass's figures during the closing run; it was renewed from the closing run's database afterwards.
+- Interface ECO revision: in the closing run it stopped at its first stage (router error GRT-0703 while removing the tap repeaters), fixed in 8840c4e and rerun on the closing run's base; see `runs/third_pass.rst` and `signoff/pending` for how far it got.
 - Frame spacing: the 2,100-cycle retrain bound holds only when boresight blocks are at least 1,100 cycles apart. The requirements give no frame spacing, and this stays an open question to the block owner.
 - DRC: the block is delivered without metal fill, which the chip adds at its own level, so the deck's density rules are not run on the block.
 
@@ -76,10 +76,12 @@ The project needs the installed `signoff` command (its sign-off: only SIGNOFF PA
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off groups that need only the sources (lock, design, bench, coverage, mutants), the flow through placement, `signoff run --early` on the placed database, the floorplan check, the scan-shift simulation on the placed database and the four-state run, and ends with a line `ci: N passed, M failed`.
 
-`make signoff` rebuilds the layout to GDS (`make gds`), runs `signoff run signoff/bte.toml` with every group, and then the project's own checks: `scripts/scan_shift.sh` (shifts through all eight chains of the final netlist), `scripts/four_state.sh` (no control output unknown after reset, in Icarus) and `scripts/check_layout.tcl` (utilization, aspect ratio, pin sides and order, and insertion delay and skew over every register and SRAM clock pin at both corners, on the sign-off's SPEF). `RECORD=1` renews `runs/signoff.csv`.
+`make signoff` rebuilds the layout to GDS (`make gds`), then runs the base's sign-off and own checks beside the revision's flow and sign-off. The base side runs `signoff run signoff/bte.toml` with every group, and then the project's own checks: `scripts/scan_shift.sh` (shifts through all eight chains of the final netlist), `scripts/four_state.sh` (no control output unknown after reset, in Icarus) and `scripts/check_layout.tcl` (utilization, aspect ratio, pin sides and order, and insertion delay and skew over every register and SRAM clock pin at both corners, on the sign-off's SPEF). `RECORD=1` renews `runs/signoff.csv`.
 
 The CI sequence was last run through `.ci/run` in a fresh clone of commit fd5dabd (later commits change only documents and records), with an empty `HOME` and eight threads, and ended `ci: 6 passed, 0 failed` in 9 minutes.
 
 Stages, each saving a database in `build/bte/`: `make synth`, `floorplan`, `pdn`, `place`, `reset`, `cts`, `repair`, `test_hold`, `global_route`, `detail_route`, `eco` and `gds`. A stage runs again when the content of one of its inputs changes. `make cases` regenerates the bench inputs.
+
+`make paths` writes the ten worst setup and hold endpoints of each mode, and the pilot and tap port slacks, from the final database and the sign-off's parasitics of each revision (`runs/paths_base.rst`). `scripts/write_pin_order.tcl` writes both pin order files from the floorplan's pins; the layout check then holds each final layout to its file. Always give make the same `THREADS` (8): the stamps hold the thread count, so another count rebuilds every stage from synthesis.
 
 `make revision` builds the interface ECO revision in `build/bte_eco` from the base's final database, and `signoff/bte_eco.toml` signs it off; `make signoff` runs both. `make views` writes the hand-off views of both revisions (GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist with and without supplies, SPEF per corner, SDC per mode) to `build/bte/views` and `build/bte_eco/views`, and reads each model back against the flat block (`doc/integration.rst`).
