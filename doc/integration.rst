@@ -151,28 +151,28 @@ Uncertainty is 0.22 ns for setup and 0.05 ns for hold. Each clock pin drives a b
      - 0.861 to 1.124
      - 0.413 to 0.479
      - ``runs/clock_tree.rst``
-   * - Latest insertion, extracted, slow
-     - 2.631
-     - 
-     - ``runs/second_pass.rst``
+   * - Latest insertion, extracted, slow (layout check, with the SDC's derates and driver)
+     - 3.146
+     - 1.189
+     - ``runs/third_pass.rst``
    * - Skew, extracted, slow and fast
-     - 0.722 and 0.445
-     - 0.306 (slow)
-     - ``runs/second_pass.rst``
+     - 0.632 and 0.451
+     - 0.239 and 0.094
+     - ``runs/third_pass.rst``
    * - Insertion in the timing models, slow
-     - 1.730 to 2.418
-     - 0.905 to 1.196
-     - views of the second full pass
+     - 2.306 to 2.908
+     - 0.817 to 1.045
+     - views of the closing run (c6def52)
    * - Insertion in the timing models, typical
-     - 1.124 to 1.643
-     - 0.582 to 0.778
-     - views of the second full pass
+     - 1.499 to 1.980
+     - 0.525 to 0.671
+     - views of the closing run (c6def52)
    * - Insertion in the timing models, fast
-     - 0.783 to 1.207
-     - 0.413 to 0.539
-     - views of the second full pass
+     - 1.044 to 1.473
+     - 0.371 to 0.461
+     - views of the closing run (c6def52)
 
-The model figures are for the rising edge, without derates and without a driver at the pin. The skew of ``clk`` at the slow corner (0.722 ns) misses the limit of 0.6 ns and is open. The figures will change with the next pass.
+The model figures are for the rising edge, without derates and without a driver at the pin, and equal the flat block's at every corner (``make views-bte`` on the closing run's database). The insertion of ``clk`` at the slow corner (3.146 ns against 3.0 ns) and its skew (0.632 ns against 0.6 ns) miss their limits and are open (``signoff/pending``). The figures will change with the next pass.
 
 Resets
 ------
@@ -228,7 +228,7 @@ Supplies and grid
 
 The supply pins ``VDD`` and ``VSS`` are 65 vertical TopMetal1 straps each, 2.2 um wide at a pitch of 37.8 um and running from 11.12 um to 1644.52 um. TopMetal2 is left to the chip, whose grid joins the straps by TopVia2. Inside the block, the standard-cell rails join TopMetal1 through via stacks, and each SRAM through a Metal5 grid of its own. Signals use Metal1 to Metal5 only.
 
-The specification limits the static drop to 3% of the supply on each rail, and ``signoff/bte.limits.toml`` holds the block to that figure at its own pins. The drops of block and chip add, so the two together must stay within 3%. The block's sign-off in the second full pass measured 0.095% on ``VDD`` and 0.098% on ``VSS`` (1.17 mV), fed ideally at the 65 pin shapes of each rail. The chip's grid may therefore drop up to 2.9% to the block's pins. A fixed split between the levels has not been set.
+The specification limits the static drop to 3% of the supply on each rail, and ``signoff/bte.limits.toml`` holds the block to that figure at its own pins. The drops of block and chip add, so the two together must stay within 3%. The block's sign-off in the closing run (``runs/third_pass.rst``) measured 0.17% (2.06 mV) at worst, fed ideally at the 65 pin shapes of each rail. The chip's grid may therefore drop up to 2.8% to the block's pins. A fixed split between the levels has not been set.
 
 Fill
 ----
@@ -265,14 +265,14 @@ The fast models join standard cells characterized at -40 C with SRAM views chara
 Estimates
 ---------
 
-The following figures of the second full pass rest on the SRAMs' abstract views (their Liberty and LEF, not their transistors) or on the typical corner alone, and are estimates:
+The following figures of the closing run (``runs/third_pass.rst``) rest on the SRAMs' abstract views (their Liberty and LEF, not their transistors) or on the typical corner alone, and are estimates:
 
-* Power, 97.7 mW at the typical corner on the workload's activity (2.5 mW of it in the macros, from their Liberty tables), without glitch power.
-* Static drop, 0.095% and 0.098%, with each macro drawing its current at its supply pins and its own array grid not analysed.
+* Power, 114.6 mW at the typical corner on the workload's activity (2.5 mW of it in the macros, from their Liberty tables, and 46.4 mW in the clock tree), without glitch power.
+* Static drop, 0.17% (2.06 mV), with each macro drawing its current at its supply pins and its own array grid not analysed.
 * Every timing figure that passes through an SRAM, such as the read paths, from the macros' Liberty models.
-* Clock-pin slew, 102.7 ps against 150 ps, which is judged at the typical corner only.
+* Clock-pin slew, 208 ps at 8 pins against 150 ps, which is judged at the typical corner only.
 
 Status
 ------
 
-The views of the base were built and checked on a copy of the second full pass's final database with the parasitics of its sign-off. The views of the revision were built and checked on a routed revision database, with its parasitics extracted by the build. Neither revision's views have yet been read by a chip-level flow.
+The views of the base were built and checked by ``make views-bte`` on the closing run's final database (c6def52), with parasitics extracted by the build; every model equalled the flat block's latency and clock-to-output at each corner. The views of the revision were built and checked on a routed revision database, with its parasitics extracted by the build. Neither revision's views have yet been read by a chip-level flow.
