@@ -92,6 +92,25 @@ if {[llength $misses] > 0} {
   error "tap_bus: the pins differ from doc/pins_eco.csv:\n[join [lrange $misses 0 19] \n]"
 }
 
+# port buffers
+# The sign-off wants a buffer at every switching port. The base's buffers on the tap outputs went with the repeaters, and
+# repair left the short new nets alone (48 ports without a buffer in the first revision run), so each tap output gets a
+# buf_4 again, beside its register and in the register's fence.
+foreach port $tap_ports {
+  set name [get_full_name $port]
+  set register [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
+  lassign [$register getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin $name]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_port_buffer
+  set buffer [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
+  if {$buffer eq $register || ![string match eco_port_buffer* [$buffer getName]]} {
+    error "tap_bus: no port buffer on $name"
+  }
+  if {[$register getGroup] ne "NULL"} {
+    [$register getGroup] addInst $buffer
+  }
+}
+
 # buffering for the new pins
 estimate_parasitics -placement
 report_stage 6_1_taps_before
