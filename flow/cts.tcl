@@ -302,7 +302,9 @@ for {set round 0} {$round < 3} {incr round} {
 # Clock buffers join no fence, so legalization pushed the leaves of fenced registers out of their fences. In the west
 # pass-through stage, leaf buffers ended 150 to 250 um from their registers, some below the capture macro, which left
 # those registers 0.5 ns late and 208 ps of clock slew at the typical corner on the routed database. A clock buffer whose
-# loads lie mostly in one fence now joins it, and a buffer that drives only such a buffer follows it.
+# loads all lie in one fence now joins it, and a buffer that drives only such buffers follows it. With a majority in
+# place of all, an upper buffer joined the read strip below capture B while it also drove leaves above that macro, and
+# eleven pass-through registers arrived at 3.21 ns.
 set joined 0
 while {1} {
   set added 0
@@ -323,7 +325,7 @@ while {1} {
       }
     }
     dict for {name count} $groups {
-      if {2 * $count > $loads} {
+      if {$count == $loads} {
         [$block findGroup $name] addInst $inst
         incr added
       }
