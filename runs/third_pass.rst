@@ -104,7 +104,25 @@ What changed after this run
 ---------------------------
 
 - 8840c4e: the revision destroys the wires of the tap repeaters' nets and removes the repeaters before the incremental route starts.
-- 583ff2a: the tree stage now adds every clock buffer whose loads lie mostly in one fence to that fence (273 buffers on this netlist), so that legalization keeps leaves beside their registers. Run from the reset stage in the working build, global routing then ended without overflow in 887 s (155 s before, since it took more of the 100 congestion iterations), with a slow-corner setup WNS of -1.276 ns before repair against -1.833 ns. It has not been detail-routed, extracted or signed off.
+- 583ff2a: the tree stage now adds every clock buffer whose loads lie mostly in one fence to that fence (273 buffers on this netlist), so that legalization keeps leaves beside their registers. Run from the reset stage in the working build, global routing then ended without overflow in 887 s (155 s before, since it took more of the 100 congestion iterations), with a slow-corner setup WNS of -1.276 ns before repair against -1.833 ns. Detailed routing of that database in the working build ended clean (19,441 violations in the first pass, 0 after the tenth). On the sign-off's extraction of it (slow corner, before any ECO round), against the closing run's routed database:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Register and SRAM clock pins on clk
+       - closing run (c6def52)
+       - clock buffers in fences by majority (583ff2a)
+     * - 2.6 to 2.9 ns
+       - 376
+       - 367
+     * - 2.9 ns and later
+       - 116
+       - 18
+     * - latest
+       - 3.109 ns, west stage (``passthrough.west_data[26]``)
+       - 3.214 ns, east stage (``soft_out_data[105]``)
+
+  The west stage left the tail, but the majority rule let ``clkbuf_6_41__f_clk_regs``, an upper buffer with most of its loads in the read strip below capture B, join that strip while it also drove leaves above the macro, and eleven east-stage registers behind it arrived at 3.20 to 3.21 ns. ee85346 asks for all loads in the fence instead of most.
 
 Not done
 --------
