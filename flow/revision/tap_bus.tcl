@@ -12,8 +12,11 @@ remove_fillers
 set before [cell_places [$block getInsts]]
 
 # base repeaters on the tap nets
-# Each tap output is walked back from its pin through buffers to its register, and those buffers are removed. The
-# register is not moved, so it keeps its clock leaf and its place in the scan chain.
+# Each tap output is walked back from its pin through buffers to its register. The base's buf_8 repeater in the tap
+# fence, beside the register, stays where it is and drives the new pin, and only the buffers that repair put along the
+# old wire are removed. The register is not moved, so it keeps its clock leaf and its place in the scan chain.
+# Removing the repeaters too left 96 cells removed, which the frozen placement check counts, and tap pins with no buffer,
+# in the first revision run on the closing run's base.
 set registers [dict create]
 foreach cell [all_registers -cells] {
   dict set registers $cell 1
@@ -36,7 +39,9 @@ foreach port $tap_ports {
       error "tap_bus: [get_full_name $port] is driven through [$inst getName] ([[$inst getMaster] getName]),\
         neither a buffer nor a register"
     }
-    lappend repeaters [$inst getName]
+    if {[$inst getGroup] eq "NULL" || [[$inst getGroup] getName] ne "tap"} {
+      lappend repeaters [$inst getName]
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         set net [$iterm getNet]
@@ -64,7 +69,7 @@ set removed [expr {$count - [llength [$block getInsts]]}]
 if {$removed != [llength [lsort -unique $repeaters]]} {
   error "tap_bus: $removed cells removed for [llength [lsort -unique $repeaters]] repeaters"
 }
-puts "tap_bus: [llength $tap_ports] tap outputs, $removed repeaters removed"
+puts "tap_bus: [llength $tap_ports] tap outputs, $removed buffers along the old wires removed"
 global_route -start_incremental
 
 # tap pins from the pin order file
@@ -93,21 +98,13 @@ if {[llength $misses] > 0} {
 }
 
 # port buffers
-# The sign-off wants a buffer at every switching port. The base's buffers on the tap outputs went with the repeaters, and
-# repair left the short new nets alone (48 ports without a buffer in the first revision run), so each tap output gets a
-# buf_4 again, beside its register and in the register's fence.
+# The sign-off wants a buffer at every switching port: each tap pin must still be driven by the base's repeater, which
+# stands beside its register.
 foreach port $tap_ports {
   set name [get_full_name $port]
-  set register [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
-  lassign [$register getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin $name]] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_port_buffer
-  set buffer [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
-  if {$buffer eq $register || ![string match eco_port_buffer* [$buffer getName]]} {
-    error "tap_bus: no port buffer on $name"
-  }
-  if {[$register getGroup] ne "NULL"} {
-    [$register getGroup] addInst $buffer
+  set driver [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [$driver getGroup] eq "NULL"} {
+    error "tap_bus: $name is driven by [$driver getName], not by a buffer in the tap fence"
   }
 }
 
