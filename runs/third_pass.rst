@@ -100,10 +100,25 @@ Global-route parasitics (``estimate_parasitics -global_routing`` after a fresh g
 
 **Input paths of the pass-through.** The worst setup path of the first round ran from ``soft_in_data[118]`` through a hold buffer on the port net (``hold31147``, a dlygate4sd3_1 at 2.37 ns with 321 fF) to the port buffer beside the register. Hold buffers, like clock buffers, join no fence, so those of the pass-through inputs were legalized up to 200 um away, and their long wires were the load misses of the first round (``soft_out_data[18]`` Q at 490 fF drove a hold buffer 240 um away). The rounds cleared them, at the cost of cells.
 
+The interface ECO revision on this base
+---------------------------------------
+
+After 8840c4e the same clone was brought to that commit with ``git pull``, which changed only the revision's scripts, so ``make revision`` rebuilt the revision alone from the closing run's final database (its base stages' stamps were unchanged). It took 64 minutes:
+
+- Tap stage: 96 buffers removed on the 48 tap outputs (the buf_8 repeaters beside the tap registers and the repair buffers along the old route to the south pins), tap pins placed in the north half of the east edge from ``doc/pins_eco.csv``, 33 s.
+- Detailed route: 2,197 s, ending with 86 violations after 64 iterations, mostly shorts between ``tap_data[25]`` and the supply straps over the capture-B macro on Metal5. The three ECO rounds of the revision left 37, 13 and 33.
+- ECO rounds on the revision's own sign-off configuration: slack passed in every round with the revision's budgets (pilot input 3.85 ns, tap output 4.07 ns); electrical failed on ``port_buffers`` (48, then 47 tap pins driven straight from their registers) and in round 2 on one load (``tap_data[25]`` Q, 347 fF). The rounds added 6 cells in all, and no clock cell.
+- On the second round's database, ``signoff run signoff/bte_eco.toml --only frozen,rtl,equiv,goals``: ``equiv`` and ``rtl`` passed (the revision's netlist equals the base's and the frozen RTL); ``frozen`` passed ports, logic, clock tree, pins and pin order (the 48 tap pins under its ``except``) and outline with 0 changes each, and failed ``placement`` on the 96 removed buffers (``tap_repeater20097 (removed)`` and 95 more). Its figures were 10 cells added, 96 removed, none resized or moved and 1,794 nets rerouted, so the cells added and moved are about 0.01% of the base's, against 4%; the ``goals`` check that computes the share could not be judged in a partial run.
+
+REVISION_SIGNOFF
+
+6d0ac5b keeps the repeaters beside the tap registers, which then drive the new pins, and removes only the 48 buffers along the old wires. Run alone on the closing run's base, that tap stage gives every tap pin a buffer in the tap fence and +0.119 ns of tap slack at the slow corner before routing. The frozen check will still count the 48 removed buffers, which need an ``except`` with a stable name, and the revision's routing near capture B was not changed.
+
 What changed after this run
 ---------------------------
 
-- 8840c4e: the revision destroys the wires of the tap repeaters' nets and removes the repeaters before the incremental route starts.
+- 8840c4e: the revision destroys the wires of the tap repeaters' nets and removes the repeaters before the incremental route starts (see above for its run).
+- 6d0ac5b: the revision keeps the repeaters in the tap fence.
 - 583ff2a: the tree stage now adds every clock buffer whose loads lie mostly in one fence to that fence (273 buffers on this netlist), so that legalization keeps leaves beside their registers. Run from the reset stage in the working build, global routing then ended without overflow in 887 s (155 s before, since it took more of the 100 congestion iterations), with a slow-corner setup WNS of -1.276 ns before repair against -1.833 ns. Detailed routing of that database in the working build ended clean (19,441 violations in the first pass, 0 after the tenth). On the sign-off's extraction of it (slow corner, before any ECO round), against the closing run's routed database:
 
   .. list-table::
