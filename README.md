@@ -8,7 +8,7 @@ The picture is the final database of the closing run (`runs/third_pass.rst`): `m
 
 ## Targets and results
 
-Figures are from the closing run (`runs/third_pass.rst`, commit c6def52) of the base revision. Sign-off figures use extracted parasitics at the slow, typical and fast corners in the modes func, capture and shift; power is at the typical corner on the workload's activity. The interface ECO revision has not been built on this base yet (see Status).
+Figures are from the closing run (`runs/third_pass.rst`, commit c6def52) of the base revision. Sign-off figures use extracted parasitics at the slow, typical and fast corners in the modes func, capture and shift; power is at the typical corner on the workload's activity. The interface ECO revision's run on this base is described under Status.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -47,7 +47,7 @@ Open, with the cause found in the record:
 
 - Clock tree: on the routed database the clock arrived at 2.10 to 3.11 ns against 2.10 to 2.58 ns estimated at the tree stage. Leaf buffers of fenced registers were legalized out of their fences (up to 250 um away, below a macro), which also gives the 208 ps clock slew, and upper tree nets cross macro rows. The ECO's clock aim then padded 3,366 leaves towards the late registers, which brought skew from about 1.0 to 0.632 ns but pushed insertion to 3.146 ns and utilization to 54.7%. Since 583ff2a the tree stage puts clock buffers into their loads' fences (global routing then passes; not yet routed further). The ECO's aim still has to be rewritten to bring the late branches down instead of padding the rest.
 - `record`: `runs/signoff.csv` held the second pass's figures during the closing run; it was renewed from the closing run's database afterwards.
-- Interface ECO revision: in the closing run it stopped at its first stage (router error GRT-0703 while removing the tap repeaters), fixed in 8840c4e and rerun on the closing run's base; see `runs/third_pass.rst` and `signoff/pending` for how far it got.
+- Interface ECO revision: in the closing run it stopped at its first stage (router error GRT-0703 while removing the tap repeaters). Fixed in 8840c4e, it was rebuilt by make on the closing run's base in the same clone and run through the sign-off: slack passes with the revision's budgets (pilot input 3.85 ns, tap output 4.07 ns), and so do `rtl`, `equiv`, the frozen clock tree, logic, ports, pins, pin order and outline, with 10 cells added against the 4% allowed. It fails `electrical` (47 tap pins without a buffer, since the stage removed the base's repeaters), `frozen` placement (those 96 removed buffers), `routing` and `lvs` (`tap_valid` shorted to the supply straps over capture B), and the base's `clocks` miss. 6d0ac5b keeps the repeaters; the rest is open (`runs/third_pass.rst`, `signoff/pending`). The revision's views were not built, and `signoff run --release` was not tried on either configuration, since neither signs off.
 - Frame spacing: the 2,100-cycle retrain bound holds only when boresight blocks are at least 1,100 cycles apart. The requirements give no frame spacing, and this stays an open question to the block owner.
 - DRC: the block is delivered without metal fill, which the chip adds at its own level, so the deck's density rules are not run on the block.
 
