@@ -246,3 +246,13 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 
      - 
      - third_pass.rst
+   * - tree stage with clock buffers in fences only with all their loads
+     - ee85346
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - third_pass.rst

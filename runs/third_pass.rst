@@ -110,7 +110,22 @@ After 8840c4e the same clone was brought to that commit with ``git pull``, which
 - ECO rounds on the revision's own sign-off configuration: slack passed in every round with the revision's budgets (pilot input 3.85 ns, tap output 4.07 ns); electrical failed on ``port_buffers`` (48, then 47 tap pins driven straight from their registers) and in round 2 on one load (``tap_data[25]`` Q, 347 fF). The rounds added 6 cells in all, and no clock cell.
 - On the second round's database, ``signoff run signoff/bte_eco.toml --only frozen,rtl,equiv,goals``: ``equiv`` and ``rtl`` passed (the revision's netlist equals the base's and the frozen RTL); ``frozen`` passed ports, logic, clock tree, pins and pin order (the 48 tap pins under its ``except``) and outline with 0 changes each, and failed ``placement`` on the 96 removed buffers (``tap_repeater20097 (removed)`` and 95 more). Its figures were 10 cells added, 96 removed, none resized or moved and 1,794 nets rerouted, so the cells added and moved are about 0.01% of the base's, against 4%; the ``goals`` check that computes the share could not be judged in a partial run.
 
-REVISION_SIGNOFF
+The revision's full sign-off (``signoff run signoff/bte_eco.toml``) on its final database, in the same clone:
+
+.. code-block:: text
+
+   PASS  design, size, structure, placement, bench, grid, antenna, equiv, parasitics, slack, corners, crossings,
+         coverage, rtl, constrained, exceptions, sdc, macros, power, gatesim, mutants, ir
+   FAIL  electrical   port_buffers: 47 ports meet logic with no buffer or pad between: tap_data[0], ...
+   FAIL  clocks       slew/func/typ_1p20V_25C: 208.24 ps (at most 150), passthrough.west_data[16]$_DFF_P_/CLK;
+                      8 of 7533 pins over
+   FAIL  frozen       placement: 96 changes: tap_repeater20097 (removed), ... and 91 more
+   FAIL  routing      rules/Short/Metal4: 4 (VSS and tap_valid at 2214.240 638.400 um, ...);
+                      rules/Short/Metal5: 5 (VDD and tap_valid at 2092.400 615.020 um, ...)
+   FAIL  lvs          shorts: VDD with VSS with tap_valid [tap_valid$_DFF_PN0_/Q (2393.76, 871.29)]
+   DRC_LINE
+
+``tap_valid`` runs from its register at the spine's east end south over the capture-B macro, where it meets the macro grid's Metal5 straps; the router left the shorts after 64 iterations and three ECO rounds. Why the net goes south was not read.
 
 6d0ac5b keeps the repeaters beside the tap registers, which then drive the new pins, and removes only the 48 buffers along the old wires. Run alone on the closing run's base, that tap stage gives every tap pin a buffer in the tap fence and +0.119 ns of tap slack at the slow corner before routing. The frozen check will still count the 48 removed buffers, which need an ``except`` with a stable name, and the revision's routing near capture B was not changed.
 
@@ -127,17 +142,21 @@ What changed after this run
      * - Register and SRAM clock pins on clk
        - closing run (c6def52)
        - clock buffers in fences by majority (583ff2a)
+       - clock buffers in fences only with all their loads (ee85346)
      * - 2.6 to 2.9 ns
        - 376
        - 367
+       - 283
      * - 2.9 ns and later
        - 116
        - 18
+       - 6
      * - latest
        - 3.109 ns, west stage (``passthrough.west_data[26]``)
        - 3.214 ns, east stage (``soft_out_data[105]``)
+       - 3.037 ns (``lms.taps_q.macro`` A_CLK); latest register 2.990 ns (``regs.tap_win_rdata[27]``)
 
-  The west stage left the tail, but the majority rule let ``clkbuf_6_41__f_clk_regs``, an upper buffer with most of its loads in the read strip below capture B, join that strip while it also drove leaves above the macro, and eleven east-stage registers behind it arrived at 3.20 to 3.21 ns. ee85346 asks for all loads in the fence instead of most.
+  The west stage left the tail, but the majority rule let ``clkbuf_6_41__f_clk_regs``, an upper buffer with most of its loads in the read strip below capture B, join that strip while it also drove leaves above the macro, and eleven east-stage registers behind it arrived at 3.20 to 3.21 ns. ee85346 asks for all loads in the fence instead of most (160 buffers join). Run the same way from the tree stage, its detailed route ended clean and its routed tail before any ECO round is in the last column: the pass-through stages left the tail, and what remains late is the trainer's Q taps SRAM and the read registers of the rounded-tap macro, behind upper tree nets that cross macro rows. None of these databases went through the ECO rounds or a sign-off.
 
 Not done
 --------
