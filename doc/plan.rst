@@ -317,7 +317,7 @@ The builder balances the gated branches against the free ones coarsely, so a few
 The SRAM clock pins are left out of the build, because the tree builder would balance them against an internal delay of its own and pad the register tree by about 0.9 ns. Each SRAM is then clocked from the ungated tree buffer near it, through a chain of two to four buffers of its own: the first beside the tree buffer, so that the tree net carries no long wire, and the last beside the macro's pin edge, so that ``A_CLK`` sees a sharp edge and needs no later resize. The chain is aimed 0.15 ns ahead of the registers' mean at the slow corner, for hold margin on the SRAM inputs and setup margin on the reads, but never more than 0.40 ns ahead of the latest register. The skew limit of 0.6 ns is thus met with about 0.15 ns left for the difference between placement estimates and the routed tree. After routing, the timing ECO reads the sign-off's extracted parasitics and delays any SRAM or register leaf that is more than 0.45 ns ahead of the latest register by one more buf_4 ahead of its last buffer. The base revision is frozen only with a skew of 0.55 ns or less at both corners, because the interface ECO may not change the clock tree.
 The measured tree is in ``runs/clock_tree.rst``.
 
-Clock buffers join no fence by default, so legalization pushed the leaves of fenced registers out of their fences: in the closing run the west pass-through stage's leaves stood up to 250 um from their registers, which arrived 0.5 ns late with 208 ps of clock slew (``runs/third_pass.rst``). The tree stage therefore puts every clock buffer whose loads lie mostly in one fence into that fence before legalization. On the same run the routed tree reached 2.10 to 3.11 ns against 2.10 to 2.58 ns estimated at placement, so the tree stage's estimates do not bound the routed spread; global-route parasitics showed the tail within about 0.2 ns, and branches are judged there.
+Clock buffers join no fence by default, so legalization pushed the leaves of fenced registers out of their fences: in the closing run the west pass-through stage's leaves stood up to 250 um from their registers, which arrived 0.5 ns late with 208 ps of clock slew (``runs/third_pass.rst``). The tree stage therefore puts every clock buffer whose loads all lie in one fence into that fence before legalization (with a majority instead of all, an upper buffer crossed a macro row to join a read strip). On the same run the routed tree reached 2.10 to 3.11 ns against 2.10 to 2.58 ns estimated at placement, so the tree stage's estimates do not bound the routed spread; global-route parasitics showed the tail within about 0.2 ns, and branches are judged there.
 
 Interface ECO
 -------------

@@ -45,7 +45,7 @@ The design is not signed off. The closing run of the base revision, from a clean
 
 Open, with the cause found in the record:
 
-- Clock tree: on the routed database the clock arrived at 2.10 to 3.11 ns against 2.10 to 2.58 ns estimated at the tree stage. Leaf buffers of fenced registers were legalized out of their fences (up to 250 um away, below a macro), which also gives the 208 ps clock slew, and upper tree nets cross macro rows. The ECO's clock aim then padded 3,366 leaves towards the late registers, which brought skew from about 1.0 to 0.632 ns but pushed insertion to 3.146 ns and utilization to 54.7%. Since 583ff2a the tree stage puts clock buffers into their loads' fences (global routing then passes; not yet routed further). The ECO's aim still has to be rewritten to bring the late branches down instead of padding the rest.
+- Clock tree: on the routed database the clock arrived at 2.10 to 3.11 ns against 2.10 to 2.58 ns estimated at the tree stage. Leaf buffers of fenced registers were legalized out of their fences (up to 250 um away, below a macro), which also gives the 208 ps clock slew, and upper tree nets cross macro rows. The ECO's clock aim then padded 3,366 leaves towards the late registers, which brought skew from about 1.0 to 0.632 ns but pushed insertion to 3.146 ns and utilization to 54.7%. Since ee85346 the tree stage puts a clock buffer into its loads' fence when all its loads lie there; routed in the working build from that stage, the pins later than 2.9 ns fell from 116 to 6 and the latest register from 3.11 to 2.99 ns before any ECO round (not yet through the ECO rounds or a sign-off). The ECO's aim still has to be rewritten to bring the late branches down instead of padding the rest.
 - `record`: `runs/signoff.csv` held the second pass's figures during the closing run; it was renewed from the closing run's database afterwards.
 - Interface ECO revision: in the closing run it stopped at its first stage (router error GRT-0703 while removing the tap repeaters). Fixed in 8840c4e, it was rebuilt by make on the closing run's base in the same clone and run through the sign-off: slack passes with the revision's budgets (pilot input 3.85 ns, tap output 4.07 ns), and so do `rtl`, `equiv`, the frozen clock tree, logic, ports, pins, pin order and outline, with 10 cells added against the 4% allowed. It fails `electrical` (47 tap pins without a buffer, since the stage removed the base's repeaters), `frozen` placement (those 96 removed buffers), `routing` and `lvs` (`tap_valid` shorted to the supply straps over capture B), and the base's `clocks` miss. 6d0ac5b keeps the repeaters; the rest is open (`runs/third_pass.rst`, `signoff/pending`). The revision's views were not built, and `signoff run --release` was not tried on either configuration, since neither signs off.
 - Frame spacing: the 2,100-cycle retrain bound holds only when boresight blocks are at least 1,100 cycles apart. The requirements give no frame spacing, and this stays an open question to the block owner.
