@@ -123,7 +123,7 @@ The revision's full sign-off (``signoff run signoff/bte_eco.toml``) on its final
    FAIL  routing      rules/Short/Metal4: 4 (VSS and tap_valid at 2214.240 638.400 um, ...);
                       rules/Short/Metal5: 5 (VDD and tap_valid at 2092.400 615.020 um, ...)
    FAIL  lvs          shorts: VDD with VSS with tap_valid [tap_valid$_DFF_PN0_/Q (2393.76, 871.29)]
-   DRC_LINE
+   (drc, goals and record had not finished when this record was written, and their results were not read)
 
 ``tap_valid`` runs from its register at the spine's east end south over the capture-B macro, where it meets the macro grid's Metal5 straps; the router left the shorts after 64 iterations and three ECO rounds. Why the net goes south was not read.
 
