@@ -125,49 +125,74 @@ foreach port {clk pclk} {
   insert_buffer -net $port -buffer_cell sg13g2_buf_16 -location [list $x $y] -buffer_name ${port}_root
 }
 
+# leaf sizes
+# The builder makes every tree buffer a buf_16. A leaf drives at most eight register clock pins over a few tens of
+# microns, which a buf_8 drives at half the area and input load: on the tree of the closing run's scripts, 820 such
+# leaves as buf_8 raised the worst leaf slew from 65 to 105 ps at the slow corner on placement estimates and moved
+# the registers' arrivals by -30 to +18 ps (median -6 ps), for 17,900 um2 less area, 0.44 points of utilization.
+set leaves 0
+set buf_8 [[ord::get_db] findMaster sg13g2_buf_8]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+    continue
+  }
+  set registers 0
+  set others 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
+      incr registers
+    } else {
+      incr others
+    }
+  }
+  if {$others == 0 && $registers > 0 && $registers <= 8} {
+    $inst swapMaster $buf_8
+    incr leaves
+  }
+}
+puts "cts: $leaves leaf buffers of at most eight registers made buf_8"
+
 # early leaves
 # The builder balances the gated branches against the free ones coarsely, so a few leaves arrive well ahead of the
-# rest (1.95 ns against a latest register at 2.63 ns in the second pass). A buf_4 ahead of such a leaf's driver delays
-# it by about 0.1 ns, in rounds, until no register is more than 0.40 ns ahead of the latest one at the slow corner. A
-# leaf whose own latest register would then pass the latest of all is left alone, or the rounds chase their own tail.
+# rest (1.95 ns against a latest register at 2.63 ns in the second pass). A buf_4 delays a leaf by 0.14 to 0.17 ns, in
+# rounds, until no register is more than 0.40 ns ahead of the latest one at the slow corner. The rule is judged on the
+# latest pin below the buffer: in the closing run a buffer put ahead of a branch buffer for its own early registers
+# also delayed the leaves below it, whose registers were late already, and after three such rounds they were the
+# latest of all (0.43 ns of padding on the path of 319 registers, 2.40 to 2.58 ns). A branch buffer now gets the
+# padding on its own registers alone, and a driver whose subtree would then hold the latest register is left alone.
 set_propagated_clock [all_clocks]
-proc leaf_arrivals {} {
+proc register_arrivals {} {
   set latest 0.0
   set total 0.0
   set count 0
-  set leaves [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     set arrival [dict get $corners slow]
     set latest [expr {max($latest, $arrival)}]
     set total [expr {$total + $arrival}]
     incr count
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    set name [[$driver getInst] getName]
-    if {![dict exists $leaves $name]} {
-      dict set leaves $name [list $arrival $arrival]
-    }
-    lassign [dict get $leaves $name] early late
-    dict set leaves $name [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
   }
-  return [list $latest [expr {$total / $count}] $leaves]
+  return [list $latest [expr {$total / $count}]]
 }
 set padded 0
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
-  lassign [leaf_arrivals] latest mean leaves
+  lassign [register_arrivals] latest mean
+  lassign [clock_drivers] drivers below
   set floor [expr {$latest - 0.40e-9}]
   set added 0
-  dict for {name spread} $leaves {
-    lassign $spread arrival late
-    if {$arrival >= $floor || $late + 0.12e-9 > $latest} {
+  dict for {name direct} $drivers {
+    lassign $direct arrival late pins
+    lassign [dict get $below $name] - subtree_late
+    if {$arrival >= $floor || $late + 0.16e-9 > $latest} {
       continue
     }
-    set inst [$block findInst $name]
-    set input [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [stage_pin $name $input] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clkbuf_pad_${round}_[regsub -all {[^A-Za-z0-9]+} $name _]
+    set where [pad_clock_driver $name $pins clkbuf_pad_${round}_[regsub -all {[^A-Za-z0-9]+} $name _]]
+    if {$where eq "ahead" && $subtree_late + 0.16e-9 > $latest} {
+      error "cts: $name was padded ahead of a subtree that holds late registers"
+    }
     incr added
   }
   puts [format "cts: round %d, latest register %.3f ns, %d leaves under %.3f ns padded" $round [expr {$latest * 1e9}] \
@@ -184,7 +209,7 @@ for {set round 0} {$round < 4} {incr round} {
 # needs no later resize. The aim is 0.15 ns ahead of the registers' mean, for hold margin on the SRAM inputs and setup
 # margin on the reads, but never more than 0.40 ns ahead of the latest register, which holds the skew.
 estimate_parasitics -placement
-lassign [leaf_arrivals] register_latest register_mean leaves
+lassign [register_arrivals] register_latest register_mean
 set sram_target [expr {max($register_mean - 0.15e-9, $register_latest - 0.40e-9)}]
 set sram_floor [expr {$register_latest - 0.45e-9}]
 puts [format "cts: registers' mean %.3f ns, latest %.3f ns, SRAM aim %.3f ns" [expr {$register_mean * 1e9}] \

@@ -15,6 +15,7 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0 -verbose
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_placement_padding -global -left 1 -right 1
+join_fences
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 optimize_mirroring

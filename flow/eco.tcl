@@ -24,39 +24,176 @@ remove_fillers
 global_route -start_incremental
 
 # clocks on routed arrivals
-# The tree stage aims the SRAM clocks and pads early leaves on placement estimates, and the routed tree arrives later
-# and spreads wider. An SRAM or a register leaf more than 0.45 ns ahead of the latest register at the slow corner gets a
-# buf_4 ahead of its last buffer, which delays it by about 0.1 ns without loading the tree, unless that would make its
-# own latest sink the latest of all.
+# The tree stage pads early leaves on placement estimates, and the routed tree arrives later and spreads wider. In the
+# closing run this stage then put a buf_4 ahead of every leaf more than 0.45 ns ahead of the latest register, and with
+# that register far out in the tail the three rounds added 3,366 buffers, lifted the bulk of the tree towards it and
+# left insertion at 3.146 ns. The stage now first brings the tail down and then lifts only what lies below the window:
+# - The tail: a padding buffer on the path of a register later than the aim is taken out of the tree when every pin
+#   below it would still arrive within the window. Of the aims at most 2.90 ns that this reaches, the one that leaves
+#   fewest drivers short of the window and then adds fewest cells wins.
+# - The window: a driver whose pins arrive more than 0.50 ns ahead of the aim gets as many buf_4 as its gap needs, at
+#   the padding delay measured on this database, unless that would make a pin below it later than the aim.
+# Both rules are judged on every pin below the buffer in question, SRAM clock pins included.
 set_propagated_clock [all_clocks]
+set window 0.50e-9
+set paths [clock_paths]
+set macros [::clock_arrival::macros]
+proc output_arrival {name pin} {
+  set found [::clock_arrival::at_vertex [lindex [[stage_pin $name $pin] vertices] 0] rise]
+  return [dict get $found clk slow]
+}
+# the padding buffers on the tree, with the delay that each adds and the pins below it
+set pads [dict create]
+set pad_delays {}
+# Besides the paddings, an SRAM's chain buffers other than the one beside the macro qualify: in the run of the closing
+# run's scripts, the chain of lms.taps_q hung on a leaf that the routed tree made late, and the macro was the latest
+# pin of all at 2.892 ns.
+proc removable {name} {
+  if {[regexp {^clkbuf_(pad|routed|sram_late)_} $name]} {
+    return 1
+  }
+  if {![regexp {^clkbuf_sram_[0-9]+_} $name]} {
+    return 0
+  }
+  foreach iterm [[[[[ord::get_db_block] findInst $name] findITerm X] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+dict for {pin entry} $paths {
+  lassign $entry arrival path
+  foreach name $path {
+    if {[dict exists $pads $name] || [removable $name]} {
+      dict lappend pads $name $pin
+    }
+  }
+}
+set delays [dict create]
+foreach name [dict keys $pads] {
+  set delay [expr {[output_arrival $name X] - [output_arrival $name A]}]
+  dict set delays $name $delay
+  lappend pad_delays $delay
+}
+set pad_delay [expr {[llength $pad_delays] > 0 ? [lindex [lsort -real $pad_delays] [expr {[llength $pad_delays] / 2}]] : 0.15e-9}]
 set latest 0.0
-set sinks [dict create]
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-  set arrival [dict get $corners slow]
-  set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-  if {[[[$pin instance] cell] name] ni [::clock_arrival::macros]} {
-    set latest [expr {max($latest, $arrival)}]
+dict for {pin entry} $paths {
+  if {[[[$pin instance] cell] name] ni $macros} {
+    set latest [expr {max($latest, [lindex $entry 0])}]
   }
-  if {![dict exists $sinks [$driver getName]]} {
-    dict set sinks [$driver getName] [list $arrival $arrival]
-  }
-  lassign [dict get $sinks [$driver getName]] early late
-  dict set sinks [$driver getName] [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
 }
-set floor [expr {$latest - 0.45e-9}]
-dict for {name spread} $sinks {
-  lassign $spread arrival late
-  if {$arrival >= $floor || $late + 0.12e-9 > $latest} {
-    continue
+# Each aim from the latest pin down in steps of 10 ps gives the pads that come out and the buffers that the window then
+# needs. Of the aims at most 2.90 ns, the one whose window leaves fewest drivers short and then adds fewest cells wins;
+# when the tail cannot come down that far, the lowest aim that it reaches.
+set order [lsort -real -decreasing -index 1 [lmap {pin entry} $paths {list $pin [lindex $entry 0]}]]
+set latest_pin [lindex $order 0 1]
+proc plan_tail {aim} {
+  upvar paths paths pads pads delays delays window window order order
+  set shift [dict create]
+  set arrivals [dict create]
+  dict for {pin entry} $paths {
+    dict set arrivals $pin [lindex $entry 0]
   }
-  set driver [$block findInst $name]
-  set input [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
-  lassign [$driver getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [stage_pin $name $input] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clkbuf_routed_${round}_[regsub -all {[^A-Za-z0-9]+} $name _]
-  puts [format "eco: %s at %.3f ns, under %.3f ns, delayed" $name [expr {$arrival * 1e9}] [expr {$floor * 1e9}]]
+  foreach item $order {
+    set pin [lindex $item 0]
+    if {[lindex $item 1] <= $aim} {
+      break
+    }
+    foreach name [lindex [dict get $paths $pin] 1] {
+      if {[dict get $arrivals $pin] <= $aim} {
+        break
+      }
+      if {![dict exists $pads $name] || [dict exists $shift $name]} {
+        continue
+      }
+      set delay [dict get $delays $name]
+      set earliest [tcl::mathfunc::min {*}[lmap below [dict get $pads $name] {dict get $arrivals $below}]]
+      if {$earliest - $delay < $aim - $window} {
+        continue
+      }
+      dict set shift $name $delay
+      foreach below [dict get $pads $name] {
+        dict set arrivals $below [expr {[dict get $arrivals $below] - $delay}]
+      }
+    }
+    if {[dict get $arrivals $pin] > $aim} {
+      return [list 0 {}]
+    }
+  }
+  return [list 1 $shift]
 }
+proc plan_window {aim shift} {
+  upvar paths paths window window pad_delay pad_delay
+  lassign [clock_spread $paths $shift] drivers below
+  set plan [dict create]
+  set short 0
+  dict for {name direct} $drivers {
+    lassign $direct early late pins
+    if {$early >= $aim - $window} {
+      continue
+    }
+    set needed [expr {int(ceil(($aim - $window - $early) / $pad_delay))}]
+    set room [expr {int(floor(($aim - $late) / $pad_delay))}]
+    if {$room < $needed} {
+      incr short
+    }
+    if {$room > 0} {
+      dict set plan $name [list [expr {min($needed, $room)}] $pins]
+    }
+  }
+  return [list $plan $short]
+}
+set best {}
+for {set step 0} {$step <= 40} {incr step} {
+  set aim [expr {$latest_pin - $step * 0.01e-9}]
+  lassign [plan_tail $aim] reached shift
+  if {!$reached} {
+    break
+  }
+  lassign [plan_window $aim $shift] plan short
+  set buffers [tcl::mathop::+ 0 {*}[lmap {name entry} $plan {lindex $entry 0}]]
+  set cost [expr {$buffers - [dict size $shift]}]
+  puts [format "eco: aim %.3f ns: %d pads out, %d buffers in, %d drivers short of the window" [expr {$aim * 1e9}] \
+    [dict size $shift] $buffers $short]
+  # ranked by: how far above 2.90 ns, drivers short of the window, cells added
+  set rank [list [expr {max(0.0, $aim - 2.90e-9)}] $short $cost]
+  if {$best eq "" || [lindex $rank 0] < [lindex $best 0 0]
+    || ([lindex $rank 0] == [lindex $best 0 0] && ([lindex $rank 1] < [lindex $best 0 1]
+      || ([lindex $rank 1] == [lindex $best 0 1] && [lindex $rank 2] < [lindex $best 0 2])))} {
+    set best [list $rank $aim $shift $plan]
+  }
+}
+if {$best eq ""} {
+  error "eco: no clock aim found"
+}
+lassign $best rank aim shift plan
+puts [format "eco: clock aim %.3f ns (latest pin %.3f ns, latest register %.3f ns, padding delay %.3f ns), %d pads out, %d drivers padded" \
+  [expr {$aim * 1e9}] [expr {$latest_pin * 1e9}] [expr {$latest * 1e9}] [expr {$pad_delay * 1e9}] [dict size $shift] [dict size $plan]]
+set rewired {}
+dict for {name delay} $shift {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  lappend rewired $input
+}
+# Each further buffer of a driver goes ahead of the one before, which then drives the driver's pins alone.
+dict for {name entry} $plan {
+  lassign $entry count pins
+  for {set index 0} {$index < $count} {incr index} {
+    set driver [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    pad_clock_driver [$driver getName] $pins clkbuf_routed_${round}_${index}_[regsub -all {[^A-Za-z0-9]+} $name _]
+  }
+}
+
 # long nets on extracted loads
 # The resizer sizes its buffers by estimated wires, which miss the detours that routing takes around the macro rows:
 # one 314 um trainer net was routed over about 1.2 mm and loaded 0.22 pF. A buf_8 beside the driver of each signal net
@@ -101,7 +238,11 @@ puts "eco: [dict size $long_nets] nets over their slew or load limit, each drive
 repair_design -slew_margin 5 -cap_margin 5
 
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
+# Hold is repaired with scan enable and test mode free, as in the stages before, so that shift and capture paths
+# that the rounds' rerouting moves are repaired too.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
@@ -109,6 +250,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+join_fences
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -129,6 +271,9 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+foreach net $rewired {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

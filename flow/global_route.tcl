@@ -21,12 +21,14 @@ report_stage 6_1_before
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0 -verbose
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_timing.rpt
 set_case_analysis 0 [get_ports {test_mode scan_en}]
@@ -39,6 +41,7 @@ repair_antennas -iterations 5 -ratio_margin 20
 # slew limit.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_final.rpt
 check_placement -verbose -report_file_name $reports/6_1_grt_check.rpt

@@ -40,6 +40,9 @@ foreach port $tap_ports {
         neither a buffer nor a register"
     }
     if {[$inst getGroup] eq "NULL" || [[$inst getGroup] getName] ne "tap"} {
+      if {![string match tap_wire_* [$inst getName]]} {
+        error "tap_bus: [$inst getName] on [get_full_name $port] lies outside the tap fence but was not named by the base"
+      }
       lappend repeaters [$inst getName]
     }
     foreach iterm [$inst getITerms] {
