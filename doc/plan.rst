@@ -290,7 +290,7 @@ Every port register and every SRAM read register is placed in a region at its pi
      - Three rows along each SRAM's pin edge, outside its halo
      - 34.2 um
 
-Each region holds at least twice the cell area of its registers. The flow puts each register at the free spot of its region nearest to its pin and holds it there through global placement, while a blockage over the region keeps other cells out. The regions then become exclusive fences, so repair and clock buffers, which join no region, are legalized outside them. The placer is not given the regions itself, because with 17 regions its timing-driven repair starts at the first iteration and one region that diverges reverts the whole placement.
+Each region holds at least twice the cell area of its registers. The flow puts each register at the free spot of its region nearest to its pin and holds it there through global placement, while a blockage over the region keeps other cells out. The regions then become exclusive fences, so repair and clock buffers, which join no region, are legalized outside them. Before each legalization after repair, a buffer or delay cell whose loads all lie in one fence joins it, except in the pass-through stages, where those buffers overflowed global routing at both corridor ends (``runs/clock_window.rst``). Hold is repaired with a margin of 0.08 ns in the repair stage, with scan enable and test mode free, and again in capture mode for the reset, and with 0.05 ns in each ECO round. The placer is not given the regions itself, because with 17 regions its timing-driven repair starts at the first iteration and one region that diverges reverts the whole placement.
 
 The bound on a register's distance from its pin follows from the load limits. The output of a port register may drive 300 fF (the max_capacitance of the scan flop, which binds before the 600 fF of the buf_2 that drives an input), and an ``A_DOUT`` pin 64 fF. The estimated load is held to a fifth of the limit, so that a route five times as long as the distance still meets it. A fifth of a port's limit is 60 fF, which after 20 fF of external load and about 3 fF of pins leaves wire for 216 um at the flow's wire model of 0.173 fF per um. A fifth of an ``A_DOUT`` pin's limit is 12.8 fF, which after the register's 2.6 fF leaves wire for 59 um. The bounds are therefore 200 um from a port pin and 60 um from an ``A_DOUT`` pin, measured from pin to pin along x and y. The routed port and read nets of the second pass carried 0.17 to 0.19 fF per um of distance at the median and at most 0.47 fF at the 99th percentile, within the factor of five. The placement check in CI and the layout check at sign-off print the worst distance of each region and fail above the bound. The tap registers are measured to their region instead of their pins.
 
@@ -312,9 +312,11 @@ Each clock has one tree from its pin at the south edge. Insertion delay is at mo
 
 A buf_16 at each clock pin drives the wire to the tree's root, since the port's own driver (buf_2) is too weak for it. The tree runs on Metal4 and Metal5, whose resistance is about a quarter of Metal2's, with buf_16 repeaters at most 500 um apart and leaf clusters of eight sinks within 60 um. Each clock gate starts a branch of its own, balanced against the ungated branches by the tree builder. Where the builder gives the first buffer under a clock gate more than eight branches, copies of that buffer beside it take the further groups of eight, so that no level is added and the gate drives no extra wire.
 
-The builder balances the gated branches against the free ones coarsely, so a few leaves come out well ahead of the rest. After the build, a buf_4 is put ahead of each leaf whose earliest register is more than 0.40 ns ahead of the latest one at the slow corner, in rounds, which lifts the earliest registers by about 0.1 ns a round.
+The builder makes every buffer a buf_16. A leaf that drives at most eight register clock pins over a few tens of microns becomes a buf_8, at half the area and input load (820 leaves, 17,900 um2, with the worst leaf slew at 105 ps at the slow corner on placement estimates).
 
-The SRAM clock pins are left out of the build, because the tree builder would balance them against an internal delay of its own and pad the register tree by about 0.9 ns. Each SRAM is then clocked from the ungated tree buffer near it, through a chain of two to four buffers of its own: the first beside the tree buffer, so that the tree net carries no long wire, and the last beside the macro's pin edge, so that ``A_CLK`` sees a sharp edge and needs no later resize. The chain is aimed 0.15 ns ahead of the registers' mean at the slow corner, for hold margin on the SRAM inputs and setup margin on the reads, but never more than 0.40 ns ahead of the latest register. The skew limit of 0.6 ns is thus met with about 0.15 ns left for the difference between placement estimates and the routed tree. After routing, the timing ECO reads the sign-off's extracted parasitics and delays any SRAM or register leaf that is more than 0.45 ns ahead of the latest register by one more buf_4 ahead of its last buffer. The base revision is frozen only with a skew of 0.55 ns or less at both corners, because the interface ECO may not change the clock tree.
+The builder balances the gated branches against the free ones coarsely, so a few leaves come out well ahead of the rest. After the build, each clock driver whose earliest register is more than 0.40 ns ahead of the latest one at the slow corner gets a buf_4 (0.14 to 0.17 ns), in rounds. A driver that drives only registers gets it ahead of its input; a branch buffer that also drives other clock cells gets it on its output for its own registers alone, and every padding is judged on the latest pin below the buffer, since a buffer ahead of a branch buffer delays all its leaves (``runs/clock_window.rst``).
+
+The SRAM clock pins are left out of the build, because the tree builder would balance them against an internal delay of its own and pad the register tree by about 0.9 ns. Each SRAM is then clocked from the ungated tree buffer near it, through a chain of two to four buffers of its own: the first beside the tree buffer, so that the tree net carries no long wire, and the last beside the macro's pin edge, so that ``A_CLK`` sees a sharp edge and needs no later resize. The chain is aimed 0.15 ns ahead of the registers' mean at the slow corner, for hold margin on the SRAM inputs and setup margin on the reads, but never more than 0.40 ns ahead of the latest register. The skew limit of 0.6 ns is thus met with about 0.15 ns left for the difference between placement estimates and the routed tree. After routing, each timing ECO round reads the sign-off's extracted parasitics and sets an aim for the latest pin, at most 2.90 ns. Padding buffers and SRAM chain buffers other than the one beside the macro that stand on the path of a pin later than the aim come out, where every pin below them stays within the window; then each driver whose pins lie more than 0.50 ns below the aim gets as many buf_4 as its gap needs, unless a pin below it would pass the aim. Of the aims that the tail reaches, the one with fewest drivers short of the window and then fewest added cells is taken. The upper tree nets that cross the macro rows make the routed tail about 0.5 ns later than the bulk, so the window is reached by lifting the bulk (``runs/clock_window.rst``). The base revision is frozen only with a skew of 0.55 ns or less at both corners, because the interface ECO may not change the clock tree.
 The measured tree is in ``runs/clock_tree.rst``.
 
 Clock buffers join no fence by default, so legalization pushed the leaves of fenced registers out of their fences: in the closing run the west pass-through stage's leaves stood up to 250 um from their registers, which arrived 0.5 ns late with 208 ps of clock slew (``runs/third_pass.rst``). The tree stage therefore puts every clock buffer whose loads all lie in one fence into that fence before legalization (with a majority instead of all, an upper buffer crossed a macro row to join a read strip). On the same run the routed tree reached 2.10 to 3.11 ns against 2.10 to 2.58 ns estimated at placement, so the tree stage's estimates do not bound the routed spread; global-route parasitics showed the tail within about 0.2 ns, and branches are judged there.
@@ -324,7 +326,7 @@ Interface ECO
 
 The late change moves the 48 tap pins from the south edge to the north half of the east edge and tightens the pilot and tap budgets to 3.85 and 4.07 ns. It is made by ECO on the routed database of the base revision, with the clock tree, macros, west and north pins and the pass-through pin order unchanged, and at most 4% of standard cells added or moved. The 48 tap registers are the exception to placing port registers at their pins. They stand in a region at the spine's east end, between the rounded-tap macro's halo and the east edge, from 854.28 to 907.20 um high, just above mid-height (827.82 um). The ECO revision puts the tap pins on the east edge beside this region, 41 to 121 um from the registers, so the ECO never moves them. In the base revision the south pins lie 1,482 to 1,520 um from the registers, so each tap register drives a buf_8 beside it and repair buffers the rest of the wire. At placement the tap outputs keep 1.73 ns of slack against their 3.33 ns budget (func, slow corner).
 
-The pin move needs no RTL change, so ``eco/`` holds no patch. ``make revision`` copies the base's final database and netlist, which are the revision's frozen start and the reference of ``equiv``, and sets both clock trees dont_touch cell by cell and net by net. Each tap output is traced back from its pin to its register and the repeaters between them are removed. The tap pins are placed from ``doc/pins_eco.csv`` on Metal3 in bus order from south to north, 2.52 um apart from 840.00 to 958.44 um, beside the set-back rounded-tap macro. The new nets are buffered with every other cell locked, only the changed nets are routed again, and ECO rounds on the revision's own parasitics follow, as in the base, without touching the clock tree. The revision's constraints differ from the base's only in the two budgets, which ``signoff/bte_eco.limits.toml`` holds ahead of the locked limits.
+The pin move needs no RTL change, so ``eco/`` holds no patch. ``make revision`` copies the base's final database and netlist, which are the revision's frozen start and the reference of ``equiv``, and sets both clock trees dont_touch cell by cell and net by net. Each tap output is traced back from its pin to its register. The buf_8 repeater beside the register, in the tap fence, stays and drives the new pin; the buffers that repair put along the old route to the south pins are removed. The base's finish stage names those ``tap_wire_*``, so that the revision's frozen placement check can list them as an exception by name. The tap pins are placed from ``doc/pins_eco.csv`` on Metal3 in bus order from south to north, 2.52 um apart from 840.00 to 958.44 um, beside the set-back rounded-tap macro. The new nets are buffered with every other cell locked, only the changed nets are routed again, and ECO rounds on the revision's own parasitics follow, as in the base, without touching the clock tree. The revision's constraints differ from the base's only in the two budgets, which ``signoff/bte_eco.limits.toml`` holds ahead of the locked limits.
 
 .. list-table::
    :header-rows: 1

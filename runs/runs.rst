@@ -256,3 +256,23 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0
      - 
      - third_pass.rst
+   * - tree padding on whole subtrees, buf_8 leaves, test-mode hold at 0.08 ns (B)
+     - 14157b7
+     - detailed route
+     - -1.243 (before the ECO rounds)
+     - 
+     - -0.188
+     - 0
+     - 0
+     - 52.1%
+     - clock_window.rst
+   * - repair buffers in every fence, pass-through included
+     - 14157b7 (before)
+     - global route (stopped, GRT-0116)
+     - 
+     - 
+     - 
+     - 42
+     - 
+     - 
+     - clock_window.rst
