@@ -61,7 +61,9 @@ dict for {name net} $long_nets {
 }
 puts "eco: [dict size $long_nets] nets over their slew or load limit, each driven by a buf_8"
 
-repair_design -slew_margin 5 -cap_margin 5
+# No margins here: the base passes its electrical check on the same extraction, and a margin sends repair to nets near
+# their limits that end on the frozen tree's dont_touch pins, where it stops (RSZ-3006, as in the tap stage).
+repair_design
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -skip_buffer_removal
 legalize_changed $block $before

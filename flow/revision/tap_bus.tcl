@@ -111,11 +111,12 @@ foreach port $tap_ports {
   }
 }
 
-# buffering for the new pins
+# The repeaters stand 41 to 121 um from their new pins, so the tap nets need no more buffering, and the stage runs no
+# repair: on the base of 14157b7, repair_design on placement estimates went for the enable net of a clock gate, which
+# the frozen tree holds dont_touch, and stopped with RSZ-3006. The ECO rounds repair on extracted parasitics.
 estimate_parasitics -placement
 report_stage 6_1_taps_before
 report_ports
-repair_design -slew_margin 10 -cap_margin 10
 
 legalize_changed $block $before
 clear_changed_wires $block $before $tap_nets
