@@ -73,6 +73,32 @@ if {$removed != [llength [lsort -unique $repeaters]]} {
   error "tap_bus: $removed cells removed for [llength [lsort -unique $repeaters]] repeaters"
 }
 puts "tap_bus: [llength $tap_ports] tap outputs, $removed buffers along the old wires removed"
+
+# antenna diodes along the old wires
+# The base's antenna repair put diodes on the tap outputs' old route. Left on the nets, they held three tap outputs to
+# places 500 um south of their new pins, and in the first run on the base of 14157b7 the router took those nets
+# across the macro grid there and left 73 shorts with its Metal4 and Metal5 straps. Each diode outside the tap fence on
+# a tap output is removed; the frozen placement check lists them under an except.
+set diodes 0
+foreach port $tap_ports {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" && ![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "tap"} {
+      continue
+    }
+    if {![string match ANTENNA_* [$inst getName]]} {
+      error "tap_bus: the diode [$inst getName] on [get_full_name $port] does not have the repair's name"
+    }
+    $iterm disconnect
+    odb::dbInst_destroy $inst
+    incr diodes
+  }
+}
+puts "tap_bus: $diodes antenna diodes along the old wires removed"
 global_route -start_incremental
 
 # tap pins from the pin order file
