@@ -115,23 +115,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - E1
      - The second pass's latest register sits 0.40 ns above the routed mean clock arrival, and the SRAM clocks were aimed 0.15 ns below a mean from placement estimates with a 0.1 ns tolerance, which gave 0.722 ns of skew. The interface ECO may not touch the clock tree, and the base's timing ECO even upsized SRAM clock drivers.
      - serious
-     - Early leaves are padded after the tree, each SRAM chain ends beside its macro and is aimed no more than 0.40 ns ahead of the latest register, the timing ECO delays any SRAM or leaf more than 0.45 ns ahead of the latest register on the sign-off's parasitics, and no clock driver is resized. The base is frozen only with skew at 0.55 ns or less at both corners.
-     - the layout check's skew on the base before the ECO starts, and on the ECO revision. Closing run (``runs/third_pass.rst``, c6def52): 0.632 ns slow and 0.451 ns fast on the base, still over; open in ``signoff/pending``
+     - Early leaves are padded after the tree, each padding judged on every pin below it, each SRAM chain ends beside its macro and is aimed no more than 0.40 ns ahead of the latest register, and the timing ECO reads the sign-off's parasitics, takes padding out of the routed tail and lifts only drivers more than 0.50 ns below its aim; no clock driver is resized. The base is frozen only with skew at 0.55 ns or less at both corners.
+     - the layout check's skew on the base before the ECO starts, and on the ECO revision. Fourth pass (``runs/fourth_pass.rst``, 14157b7): 0.528 ns slow and 0.397 ns fast on the base, insertion 2.834 ns; the revision's figures are in the same record
    * - E2
      - The south and east tap pin sites lie about 1,450 um apart, and nothing held the tap sender at the spine's east end. A tap register moved between the sites on its frozen clock leaf would break the clock slew limit and sit far from the mean arrival.
      - serious
      - The 48 tap registers are placed by region at the spine's east end, below the north half of the east edge, and drive the south pins through repeaters in the base. The ECO reroutes and rebuffers those 48 nets and moves no tap register.
-     - the ECO revision's frozen check (no tap register moved), sign-off clocks and port budgets on both revisions. Closing run: the tap registers stand in their region (distance 0.0 um), and the base's tap outputs keep +0.611 ns against their 3.33 ns budget (``runs/paths_base.rst``); the revision's run is recorded in ``runs/third_pass.rst``
+     - the ECO revision's frozen check (no tap register moved), sign-off clocks and port budgets on both revisions. Closing run: the tap registers stand in their region (distance 0.0 um), and the base's tap outputs keep their budget (``runs/paths_base.rst``, fourth pass); the revision's run is recorded in ``runs/fourth_pass.rst``
    * - E3
      - A pass-through output register drove 335 fF and a capture macro's read data 88 fF, so port and read registers lay away from their pins, because the corridor's soft blockage left the spine open along its whole width.
      - serious
      - Placement regions before global placement hold each pass-through stage at its corridor end, each SRAM's read registers in a strip along its pin edge and every other port register at its pin. The layout and placement checks bound each distance.
-     - sign-off electrical, and the CI placement check, seen to fail once on a moved register. Closing run: every register within its bound (129.4 um to a port pin, 34.2 um to a macro pin at most), and no load miss left
+     - sign-off electrical, and the CI placement check, seen to fail once on a moved register. Fourth pass: every register within its bound (129.4 um to a port pin, 41.7 um to a macro pin at most), and sign-off electrical passes
    * - E4
      - The ECO would start from a base whose netlist differed from the RTL at 781 registers, and the second pass's database mixed stages run at three commits.
      - serious
      - Unpacked arrays keep their names through synthesis, and the RTL no longer holds constant or duplicate registers (``runs/rtl_check.rst``). The base is rebuilt from one clean checkout at one commit, and the ECO starts only from a database that passes ``rtl``.
-     - the ``rtl`` check on the base and on the ECO revision, and the run record naming one commit. Closing run: ``rtl`` passes on the base, built at the one commit c6def52 from an empty build folder
+     - the ``rtl`` check on the base and on the ECO revision, and the run record naming one commit. Fourth pass: ``rtl`` passes on the base, whose stages were all built at the one commit 14157b7 from an empty build folder (``runs/fourth_pass.rst`` names the open-item and revision commits pulled during the run)
    * - E5
      - The revision's tighter budgets stand in the project's own limits file, which binds first for the pilot and tap ports, so the locked entries are not consulted for them.
      - moderate

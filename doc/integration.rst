@@ -152,13 +152,17 @@ Uncertainty is 0.22 ns for setup and 0.05 ns for hold. Each clock pin drives a b
      - 0.413 to 0.479
      - ``runs/clock_tree.rst``
    * - Latest insertion, extracted, slow (layout check, with the SDC's derates and driver)
-     - 3.146
-     - 1.189
-     - ``runs/third_pass.rst``
+     - 2.834
+     - 1.091
+     - ``runs/fourth_pass.rst``
+   * - Latest insertion, extracted, fast (layout check)
+     - 1.427
+     - 0.483
+     - ``runs/fourth_pass.rst``
    * - Skew, extracted, slow and fast
-     - 0.632 and 0.451
-     - 0.239 and 0.094
-     - ``runs/third_pass.rst``
+     - 0.528 and 0.397
+     - 0.133 and 0.057
+     - ``runs/fourth_pass.rst``
    * - Insertion in the timing models, slow
      - 2.306 to 2.908
      - 0.817 to 1.045
@@ -172,7 +176,7 @@ Uncertainty is 0.22 ns for setup and 0.05 ns for hold. Each clock pin drives a b
      - 0.371 to 0.461
      - views of the closing run (c6def52)
 
-The model figures are for the rising edge, without derates and without a driver at the pin, and equal the flat block's at every corner (``make views-bte`` on the closing run's database). The insertion of ``clk`` at the slow corner (3.146 ns against 3.0 ns) and its skew (0.632 ns against 0.6 ns) miss their limits and are open (``signoff/pending``). The figures will change with the next pass.
+The model figures are for the rising edge, without derates and without a driver at the pin, and equal the flat block's at every corner (``make views-bte`` on the closing run's database). In the fourth pass the insertion of ``clk`` (2.834 ns slow, 1.427 ns fast) and its skew (0.528 ns slow, 0.397 ns fast) meet their limits of 3.0 and 0.6 ns; the interface ECO revision keeps the base's tree.
 
 Resets
 ------
@@ -228,7 +232,7 @@ Supplies and grid
 
 The supply pins ``VDD`` and ``VSS`` are 65 vertical TopMetal1 straps each, 2.2 um wide at a pitch of 37.8 um and running from 11.12 um to 1644.52 um. TopMetal2 is left to the chip, whose grid joins the straps by TopVia2. Inside the block, the standard-cell rails join TopMetal1 through via stacks, and each SRAM through a Metal5 grid of its own. Signals use Metal1 to Metal5 only.
 
-The specification limits the static drop to 3% of the supply on each rail, and ``signoff/bte.limits.toml`` holds the block to that figure at its own pins. The drops of block and chip add, so the two together must stay within 3%. The block's sign-off in the closing run (``runs/third_pass.rst``) measured 0.17% (2.06 mV) at worst, fed ideally at the 65 pin shapes of each rail. The chip's grid may therefore drop up to 2.8% to the block's pins. A fixed split between the levels has not been set.
+The specification limits the static drop to 3% of the supply on each rail, and ``signoff/bte.limits.toml`` holds the block to that figure at its own pins. The drops of block and chip add, so the two together must stay within 3%. The block's sign-off in the fourth pass (``runs/fourth_pass.rst``) measured 0.129% (1.54 mV) at worst, fed ideally at the 65 pin shapes of each rail. The chip's grid may therefore drop up to 2.87% to the block's pins. A fixed split between the levels has not been set.
 
 Fill
 ----
@@ -265,12 +269,12 @@ The fast models join standard cells characterized at -40 C with SRAM views chara
 Estimates
 ---------
 
-The following figures of the closing run (``runs/third_pass.rst``) rest on the SRAMs' abstract views (their Liberty and LEF, not their transistors) or on the typical corner alone, and are estimates:
+The following figures of the fourth pass (``runs/fourth_pass.rst``) rest on the SRAMs' abstract views (their Liberty and LEF, not their transistors) or on the typical corner alone, and are estimates:
 
-* Power, 114.6 mW at the typical corner on the workload's activity (2.5 mW of it in the macros, from their Liberty tables, and 46.4 mW in the clock tree), without glitch power.
-* Static drop, 0.17% (2.06 mV), with each macro drawing its current at its supply pins and its own array grid not analysed.
+* Power, 101.5 mW at the typical corner on the workload's activity (2.5 mW of it in the macros, from their Liberty tables, and 34.9 mW in the clock tree), without glitch power.
+* Static drop, 0.129% (1.54 mV), with each macro drawing its current at its supply pins and its own array grid not analysed.
 * Every timing figure that passes through an SRAM, such as the read paths, from the macros' Liberty models.
-* Clock-pin slew, 208 ps at 8 pins against 150 ps, which is judged at the typical corner only.
+* Clock-pin slew, 88.8 ps at most against 150 ps, which is judged at the typical corner only.
 
 Status
 ------

@@ -276,3 +276,13 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 
      - 
      - clock_window.rst
+   * - fourth pass, clean checkout (base)
+     - 14157b7
+     - sign-off (SIGNOFF PASS)
+     - 0.050
+     - 0.000
+     - 0.038
+     - 0
+     - 0
+     - 52.6%
+     - fourth_pass.rst, paths_base.rst

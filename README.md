@@ -4,54 +4,53 @@
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the final database of the closing run (`runs/third_pass.rst`): `make signoff` in a fresh clone at commit c6def52 with an empty build folder. Macros are the brown blocks in four rows, the blue band across the middle is the pass-through corridor with its register stages at both ends, pins are red, and the placement density is drawn in colour from blue (empty) to red (full). Signal wires and the supply straps are hidden.
+The picture is the base's final database from the fourth pass (`runs/fourth_pass.rst`): `make signoff` in a fresh clone at commit 14157b7 with an empty build folder. Macros are the brown blocks in four rows, the blue band across the middle is the pass-through corridor with its register stages at both ends, pins are red, and the placement density is drawn in colour from blue (empty) to red (full). Signal wires and the supply straps are hidden.
 
 ## Targets and results
 
-Figures are from the closing run (`runs/third_pass.rst`, commit c6def52) of the base revision. Sign-off figures use extracted parasitics at the slow, typical and fast corners in the modes func, capture and shift; power is at the typical corner on the workload's activity. The interface ECO revision's run on this base is described under Status.
+Figures are from the fourth pass (`runs/fourth_pass.rst`): every stage of the base built at commit 14157b7 from an empty build folder, signed off with the open items of 74c69c3 (no stage input differs). Sign-off figures use extracted parasitics at the slow, typical and fast corners in the modes func, capture and shift; power is at the typical corner on the workload's activity. The interface ECO revision is described under Status.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result (base) | Run |
 |---|---|---|---|
-| Core clock 7.407 ns, APB 20 ns, scan 40 ns: setup and hold | met | met in every mode and corner: setup +0.003 ns (func, slow), hold +0.048 ns (fast) | sign-off `slack` |
+| Core clock 7.407 ns, APB 20 ns, scan 40 ns: setup and hold | met | met in every mode and corner: setup +0.050 ns (func, slow), hold +0.038 ns (fast) | sign-off `slack` |
 | Recovery and removal | met | met in every mode and corner | sign-off `slack` |
-| Slew, load and fanout | Liberty and SDC | one pin 0.7 ps over in slew (`reciprocal_table` A_DIN[6], 0.5959 ns against 0.5952) | sign-off `electrical` |
+| Slew, load and fanout | Liberty and SDC | met | sign-off `electrical` |
 | Register comparison with the RTL | equal | all 7,533 registers equal | sign-off `rtl` |
 | Pilot symbols a cycle | 2.0 | 2.0 | bench `workload` |
 | Steering latency | 80 cycles | 48 cycles | bench `workload` |
 | Retrain latency (frame condition met) | 2,100 cycles | 1,082 cycles | bench `workload` |
 | Pass-through latency | exactly 2 cycles | 2 | bench `workload` |
-| Standard cells | about 32,000 (estimate) | 61,954 at synthesis, 87,536 placed | sign-off `size`, `check_layout` |
-| Utilization (final layout) | 52%, within one point | 54.7% (49.4% at placement) | `check_layout` |
+| Standard cells | about 32,000 (estimate) | 61,954 at synthesis, 83,826 placed | sign-off `size`, `placement` |
+| Utilization (final layout) | 52%, within one point | 52.6% (49.4% at placement) | `check_layout` |
 | Aspect ratio | 3:2 | 2483.52 x 1655.64 um die, 1.500:1 | `check_layout` |
-| Port and read registers at their pins | 200 um (port), 60 um (SRAM) | 129.4 um, 34.2 um at most | `check_layout` |
-| Clock insertion delay | 3.0 ns | 3.146 ns (clk, slow), 1.581 ns (clk, fast), 1.189 ns (pclk, slow) | `check_layout` |
-| Clock skew | 0.6 ns (0.55 ns for the base) | 0.632 ns (clk, slow), 0.451 ns (clk, fast), 0.239 ns (pclk, slow) | `check_layout` |
-| Clock-pin slew, typical corner | 150 ps | 208 ps at 8 of 7,533 pins | sign-off `clocks` |
-| Pilot input and tap output slack (base budgets) | met | +2.479 ns and +0.611 ns (func, slow) | `runs/paths_base.rst` |
-| Static IR drop | 3% per rail | 0.17% (2.06 mV) | sign-off `ir` |
-| Power | | 114.6 mW, of which 46.4 mW clock, typical corner, workload | sign-off `power` |
+| Port and read registers at their pins | 200 um (port), 60 um (SRAM) | 129.4 um, 41.7 um at most | `check_layout` |
+| Clock insertion delay | 3.0 ns | 2.834 ns (clk, slow), 1.427 ns (clk, fast), 1.091 ns (pclk, slow) | `check_layout` |
+| Clock skew | 0.6 ns (0.55 ns for the base) | 0.528 ns (clk, slow), 0.397 ns (clk, fast), 0.133 ns (pclk, slow) | `check_layout` |
+| Clock-pin slew, typical corner | 150 ps | 88.8 ps | sign-off `clocks` |
+| Pilot input and tap output slack (base budgets) | met | +2.615 ns and +1.505 ns (func, slow) | `runs/paths_base.rst` |
+| Static IR drop | 3% per rail | 0.129% (1.54 mV), an estimate (SRAM abstracts) | sign-off `ir` |
+| Power | | 101.5 mW, of which 34.9 mW clock, typical corner, workload, an estimate | sign-off `power` |
 | DRC, LVS, antennas, routing | clean | clean (no fill, so the density rules are left to the chip) | sign-off |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: clocks, electrical, record | `runs/third_pass.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS bte: 28 passed | `runs/fourth_pass.rst` |
 
 ## Status
 
-The design is not signed off. The closing run of the base revision, from a clean checkout at c6def52, reached GDS and a full sign-off. Closed there, each against the second pass:
+The base revision is signed off: `signoff run signoff/bte.toml` on the fourth pass's database gave SIGNOFF PASS with 28 checks passed (lock, frozen, rebuilt, levels and faults not applicable; record written with `RECORD=1`), and the project's scan-shift, four-state and layout checks pass. Closed in this pass, against the closing run (`runs/third_pass.rst`, c6def52):
 
-- Recovery and removal: the reset stage's balanced tree; met in every mode and corner.
-- Register comparison with the RTL: `rtl` passes on the layout's netlist (781 registers differed at the second pass).
-- Port and SRAM read registers stand at their pins (worst 129.4 um and 34.2 um), and global routing ends without overflow at the corridor's ends (`runs/global_route_corridor.rst`).
-- Slew and load: from 15 and 25 misses to one slew miss of 0.7 ps, through three ECO rounds on the sign-off's parasitics.
-- Setup and hold in every mode and corner, DRC, LVS, antennas, routing, IR drop, equivalence, gate-level runs, scan shift and the four-state run.
+- Clock tree: insertion 3.146 -> 2.834 ns and skew 0.632 -> 0.528 ns at the slow corner (0.397 ns fast), within the 0.55 ns that the base leaves for the revision. The tree stage judges each padding on every pin below the buffer (a padding ahead of a branch buffer had made 319 registers the latest of all), and the ECO's clock aim first takes padding and SRAM chain buffers out of the tail and then lifts only what lies more than 0.50 ns below the aim (`runs/clock_window.rst`). Clock-pin slew 208 -> 88.8 ps, since leaf buffers stay in their registers' fences.
+- Utilization 54.7% -> 52.6%: buf_8 leaves in place of buf_16 (17,900 um2), test-mode hold at the repair stage's margin (1,930 fewer hold buffers) and about 1,100 clock buffers from the ECO in place of 3,366.
+- Slew and load: no miss left after two ECO rounds (one slew miss of 0.7 ps in the closing run).
+- Power 114.6 -> 101.5 mW (clock 46.4 -> 34.9 mW).
 
-Open, with the cause found in the record:
+Open:
 
-- Clock tree: on the routed database the clock arrived at 2.10 to 3.11 ns against 2.10 to 2.58 ns estimated at the tree stage. Leaf buffers of fenced registers were legalized out of their fences (up to 250 um away, below a macro), which also gives the 208 ps clock slew, and upper tree nets cross macro rows. The ECO's clock aim then padded 3,366 leaves towards the late registers, which brought skew from about 1.0 to 0.632 ns but pushed insertion to 3.146 ns and utilization to 54.7%. Since ee85346 the tree stage puts a clock buffer into its loads' fence when all its loads lie there; routed in the working build from that stage, the pins later than 2.9 ns fell from 116 to 6 and the latest register from 3.11 to 2.99 ns before any ECO round (not yet through the ECO rounds or a sign-off). The ECO's aim still has to be rewritten to bring the late branches down instead of padding the rest.
-- `record`: `runs/signoff.csv` held the second pass's figures during the closing run; it was renewed from the closing run's database afterwards.
-- Interface ECO revision: in the closing run it stopped at its first stage (router error GRT-0703 while removing the tap repeaters). Fixed in 8840c4e, it was rebuilt by make on the closing run's base in the same clone and run through the sign-off: slack passes with the revision's budgets (pilot input 3.85 ns, tap output 4.07 ns), and so do `rtl`, `equiv`, the frozen clock tree, logic, ports, pins, pin order and outline, with 10 cells added against the 4% allowed. It fails `electrical` (47 tap pins without a buffer, since the stage removed the base's repeaters), `frozen` placement (those 96 removed buffers), `routing` and `lvs` (`tap_valid` shorted to the supply straps over capture B), and the base's `clocks` miss. 6d0ac5b keeps the repeaters; the rest is open (`runs/third_pass.rst`, `signoff/pending`). The revision's views were not built, and `signoff run --release` was not tried on either configuration, since neither signs off.
+- The build folder of the fourth pass lost its synthesis outputs after the base's sign-off, through a `make` with another thread count; `make synth THREADS=8` rebuilt them with the same netlist (same MD5), and no later stage's stamp changed (`runs/fourth_pass.rst`).
+- Interface ECO revision: see `runs/fourth_pass.rst`. REVISION_STATUS
 - Frame spacing: the 2,100-cycle retrain bound holds only when boresight blocks are at least 1,100 cycles apart. The requirements give no frame spacing, and this stays an open question to the block owner.
 - DRC: the block is delivered without metal fill, which the chip adds at its own level, so the deck's density rules are not run on the block.
+- The routed clock tree's tail (the upper tree nets that cross the macro rows, about 0.5 ns above the bulk) was not rebuilt; the window is reached by lifting the bulk with about 1,100 buffers.
 
-Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 65,535 are never reached, bits 0 and 1 of `STATUS` are checked only together, and a write-back that waits for a send is reached at one point only. One control mutant survives (bank L's read enable held during writes), which changes no output. The four-state run sees one steering command and one tap update with zero or unit data.
+Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 65,535 are never reached, bits 0 and 1 of `STATUS` are checked only together, and a write-back that waits for a send is reached at one point only. One control mutant survives in the fourth pass (survivor 98: `beam_banks.banks[0].sram.write` stuck at 0 in the read enable `~write` of `rtl/bte_sram_256x64.sv`, line 16, which keeps the read enable on during writes); the bench sees no output change from it, and no better test for it was written. The four-state run sees one steering command and one tap update with zero or unit data.
 
 ## Layout of the repository
 
@@ -78,7 +77,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off group
 
 `make signoff` rebuilds the layout to GDS (`make gds`), then runs the base's sign-off and own checks beside the revision's flow and sign-off. The base side runs `signoff run signoff/bte.toml` with every group, and then the project's own checks: `scripts/scan_shift.sh` (shifts through all eight chains of the final netlist), `scripts/four_state.sh` (no control output unknown after reset, in Icarus) and `scripts/check_layout.tcl` (utilization, aspect ratio, pin sides and order, and insertion delay and skew over every register and SRAM clock pin at both corners, on the sign-off's SPEF). `RECORD=1` renews `runs/signoff.csv`.
 
-The CI sequence was last run through `.ci/run` in a fresh clone of commit b959edc, with an empty `HOME` and eight threads, and ended `ci: 6 passed, 0 failed` in 12 minutes. Later commits change the revision's tap stage, which CI does not run, and documents and records.
+The CI sequence was last run through `.ci/run` in a fresh clone of commit beda47d, with an empty `HOME` and six threads, and ended `ci: 6 passed, 0 failed` in 10 minutes. Later commits change the revision's tap stage, which CI does not run, and documents and records.
 
 Stages, each saving a database in `build/bte/`: `make synth`, `floorplan`, `pdn`, `place`, `reset`, `cts`, `repair`, `test_hold`, `global_route`, `detail_route`, `eco` and `gds`. A stage runs again when the content of one of its inputs changes. `make cases` regenerates the bench inputs.
 
