@@ -83,14 +83,15 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asserted asynchronously and released through each domain's reset synchronizer"
 
-# The excepts name the 48 tap pins, the base's buffers along the tap outputs' old route to the south edge, which the
-# base's finish stage names tap_wire_*, and the antenna diodes on that route, which keep the repair's ANTENNA_ names;
-# no register, since the tap registers must keep their places.
+# The excepts name the 48 tap pins and the base's buffers along the tap outputs' old route to the south edge, which the
+# base's finish stage names tap_wire_*, and no register, since the tap registers must keep their places. The six antenna
+# diodes that the tap stage removes from that route are not counted as changes by the frozen check, and an except for
+# them failed as matching nothing.
 [frozen]
 start = "$build/bte_eco/6_0_base.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["tap_valid", "tap_last", "tap_term[*]", "tap_index[*]", "tap_data[*]", "tap_parity[*]", "tap_wire_*", "ANTENNA_*"]
-reason = "the tap bus moves from the south edge to the north half of the east edge, in the order of doc/pins_eco.csv, and the buffers and antenna diodes along its old route to the south pins are removed with it (the tap stage removes no other diode)"
+except = ["tap_valid", "tap_last", "tap_term[*]", "tap_index[*]", "tap_data[*]", "tap_parity[*]", "tap_wire_*"]
+reason = "the tap bus moves from the south edge to the north half of the east edge, in the order of doc/pins_eco.csv, and the buffers along its old route to the south pins are removed with it"
 
 # The late change allows at most 4% of the standard cells to be added or moved. Resized cells are counted too, and the
 # base's count is the revision's placed cells less those added plus those removed.
