@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The engine (cell ``bte``) is delivered as one hard block in two revisions. Both have the same outline (die 2483.52 x 1655.64 um), the same ports and the same cell name, so the chip can take either. The base revision is built to the specification's base budgets. The interface revision is the base's routed database after the interface ECO: the 48 tap pins move from the south edge to the north half of the east edge, and the pilot and tap budgets are tighter. It awaits the approval of the demodulator's owner. Neither revision is signed off yet, and the open items stand in ``signoff/pending``.
+The engine (cell ``bte``) is delivered as one hard block in two revisions. Both have the same outline (die 2483.52 x 1655.64 um), the same ports and the same cell name, so the chip can take either. The base revision is built to the specification's base budgets. The interface revision is the base's routed database after the interface ECO: the 48 tap pins move from the south edge to the north half of the east edge, and the pilot and tap budgets are tighter. It awaits the approval of the demodulator's owner. Both revisions are signed off in the fourth pass (``runs/fourth_pass.rst``), the revision from a rebuild of its own flow on the base of that pass, and ``signoff/pending`` is empty.
 
 Views
 -----
@@ -164,19 +164,19 @@ Uncertainty is 0.22 ns for setup and 0.05 ns for hold. Each clock pin drives a b
      - 0.133 and 0.057
      - ``runs/fourth_pass.rst``
    * - Insertion in the timing models, slow
-     - 2.306 to 2.908
-     - 0.817 to 1.045
-     - views of the closing run (c6def52)
+     - 2.108 to 2.611
+     - 0.825 to 0.952
+     - base views of the fourth pass
    * - Insertion in the timing models, typical
-     - 1.499 to 1.980
-     - 0.525 to 0.671
-     - views of the closing run (c6def52)
+     - 1.359 to 1.791
+     - 0.529 to 0.616
+     - base views of the fourth pass
    * - Insertion in the timing models, fast
-     - 1.044 to 1.473
-     - 0.371 to 0.461
-     - views of the closing run (c6def52)
+     - 0.948 to 1.326
+     - 0.373 to 0.427
+     - base views of the fourth pass
 
-The model figures are for the rising edge, without derates and without a driver at the pin, and equal the flat block's at every corner (``make views-bte`` on the closing run's database). In the fourth pass the insertion of ``clk`` (2.834 ns slow, 1.427 ns fast) and its skew (0.528 ns slow, 0.397 ns fast) meet their limits of 3.0 and 0.6 ns; the interface ECO revision keeps the base's tree.
+The model figures are for the rising edge, without derates and without a driver at the pin, and equal the flat block's at every corner (``make views-bte`` on the fourth pass's base database). In the fourth pass the insertion of ``clk`` (2.834 ns slow, 1.427 ns fast) and its skew (0.528 ns slow, 0.397 ns fast) meet their limits of 3.0 and 0.6 ns; the interface ECO revision keeps the base's tree.
 
 Resets
 ------
@@ -279,4 +279,4 @@ The following figures of the fourth pass (``runs/fourth_pass.rst``) rest on the 
 Status
 ------
 
-The views of the base were built and checked by ``make views-bte`` on the closing run's final database (c6def52), with parasitics extracted by the build; every model equalled the flat block's latency and clock-to-output at each corner. The views of the revision were built and checked on a routed revision database, with its parasitics extracted by the build. Neither revision's views have yet been read by a chip-level flow.
+The views of the base were built and checked by ``make views-bte`` on the fourth pass's final base database (stages built at 14157b7), with parasitics extracted by the build: every model read back with the flat block's clock latency, and clock-to-output of 322 outputs within +1.8% of flat at the slow corner. The views of the revision were not built on the fourth pass's revision database. Neither revision's views have yet been read by a chip-level flow.

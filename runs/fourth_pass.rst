@@ -113,4 +113,52 @@ is also the cause of the ``tap_valid`` short in the closing run's revision. The 
 round.
 
 **Second build (c87da98).** The tap stage removes each diode outside the tap fence on a tap output (six), and every
-tap net then runs from its repeater to its pin only. The revision's results follow below.
+tap net then runs from its repeater to its pin only. ``make revision`` rebuilt the revision alone (19 minutes):
+
+- Tap stage: 48 buffers along the old wires and 6 diodes removed, 48 tap pins placed from ``doc/pins_eco.csv``, 15 s.
+- Detailed route: no violations, 6 minutes, no antenna round.
+- ECO rounds on the revision's own sign-off configuration: the first extraction gave setup +0.052 ns and hold +0.046 ns
+  with the revision's budgets and no electrical miss; one round ran (no cell added for slew or load), and the second
+  extraction passed electrical and slack (setup +0.052 ns, hold +0.049 ns), which ended the loop.
+
+**Sign-off of the revision (c87da98).** ``frozen`` failed on one item, ``frozen.except names that match no change:
+ANTENNA_*``: the check does not count the removed diodes, and placement, pins and pin order each allowed the 48 changes
+of the other excepts. design, size, structure, placement, equiv, antenna, bench, grid, parasitics, electrical, slack,
+corners, crossings, coverage, macros, clocks, constrained, rtl, exceptions, sdc, gatesim, routing and power had passed
+when that run was stopped, before DRC, LVS, IR, mutants and goals had ended. e534a09 dropped the except, and the
+sign-off ran again on the same database; its result follows.
+
+The project's checks on the revision's database, with the first revision sign-off's SPEF:
+
+.. code-block:: text
+
+   scan_shift: PASS
+   check_layout: build/bte_eco/6_final.odb, eco revision
+   check_layout: utilization 52.6% <=53.0% PASS
+   check_layout: pins 0 0 PASS                          (tap pins in the north half of the east edge, against
+                                                         doc/pins_eco.csv)
+   check_layout: insertion/clk/slow 2.816ns <=3.0ns PASS
+   check_layout: skew/clk/slow 0.515ns <=0.6ns PASS
+   check_layout: insertion/clk/fast 1.416ns <=3.0ns PASS
+   check_layout: skew/clk/fast 0.386ns <=0.6ns PASS
+   check_layout: every distance, aspect and pclk item PASS as in the base
+
+.. code-block:: text
+
+   PASS  every group but the four below, frozen included (placement, pins and pin order each allow the 48 changes of
+         the excepts); figures: 1 cell added, 48 removed, none resized or moved, eco_cell_share_pct 0.001
+   N/A   lock, rebuilt, levels, faults; record (19 figures written to runs/signoff.csv)
+   SIGNOFF PASS bte_eco: 29 passed
+
+Setup +0.052 ns and hold +0.049 ns with the revision's budgets, clock-pin slew 88.8 ps, power 101.3 mW, static drop
+0.129%. The revision's sign-off ran from 23:57 to 00:50; its views were not built.
+
+After the sign-off
+------------------
+
+``make paths-bte`` and ``make views-bte`` were first started in the clone with ``THREADS=4``. The stamps hold the
+thread count, so make took synthesis for changed, deleted ``build/bte/1_*`` and started Yosys; it was stopped within
+a minute, before any later stage ran. ``make synth THREADS=8`` then rebuilt the synthesis outputs: ``1_synth.v``
+equals the one of the run (same MD5 as the working build's, whose final netlist equals the run's), so the
+floorplan stage's stamp and every later one held, and ``make paths-bte THREADS=8`` ran on the signed-off database
+without rebuilding a stage. The worst paths are in ``paths_base.rst``.

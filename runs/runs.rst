@@ -286,3 +286,13 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0
      - 52.6%
      - fourth_pass.rst, paths_base.rst
+   * - fourth pass, interface ECO revision rebuilt at c87da98
+     - c87da98
+     - sign-off (SIGNOFF PASS)
+     - 0.052
+     - 0.000
+     - 0.049
+     - 0
+     - 0
+     - 52.6%
+     - fourth_pass.rst

@@ -33,9 +33,21 @@ Figures are from the fourth pass (`runs/fourth_pass.rst`): every stage of the ba
 | DRC, LVS, antennas, routing | clean | clean (no fill, so the density rules are left to the chip) | sign-off |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS bte: 28 passed | `runs/fourth_pass.rst` |
 
+The interface ECO revision (`signoff/bte_eco.toml`), rebuilt by `make revision` at c87da98 on that base and signed off with the configuration of e534a09 (`runs/fourth_pass.rst`):
+
+| Target | Limit | Result (revision) | Run |
+|---|---|---|---|
+| Setup and hold, pilot input 3.85 ns and tap output 4.07 ns budgets | met | setup +0.052 ns, hold +0.049 ns in the last ECO extraction; sign-off `slack` passes | sign-off `slack` |
+| Tap pins in the north half of the east edge, other pins and order unchanged | as `doc/pins_eco.csv` | 0 differences | `check_layout`, sign-off `frozen` |
+| Clock tree, macros, outline, logic unchanged; at most 4% of cells added or moved | frozen | clock tree, logic, ports, pins, pin order, outline and placement unchanged but for the 48 tap pins and the 48 `tap_wire_*` buffers; 1 cell added, 48 removed, none moved or resized: 0.001% of the base's cells against 4% | sign-off `frozen`, `goals` |
+| Equal to the frozen RTL and to the base netlist | equal | `rtl` and `equiv` pass | sign-off |
+| Clock insertion delay and skew | 3.0 ns, 0.6 ns | 2.816 ns and 0.515 ns (slow), 1.416 ns and 0.386 ns (fast) | `check_layout` |
+| Utilization | 52%, within one point | 52.6% | `check_layout` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS bte_eco: 29 passed | `runs/fourth_pass.rst` |
+
 ## Status
 
-The base revision is signed off: `signoff run signoff/bte.toml` on the fourth pass's database gave SIGNOFF PASS with 28 checks passed (lock, frozen, rebuilt, levels and faults not applicable; record written with `RECORD=1`), and the project's scan-shift, four-state and layout checks pass. Closed in this pass, against the closing run (`runs/third_pass.rst`, c6def52):
+The base revision and the interface ECO revision are each signed off. The base: `signoff run signoff/bte.toml` on the fourth pass's database gave SIGNOFF PASS with 28 checks passed (lock, frozen, rebuilt, levels and faults not applicable; record written with `RECORD=1`), and the project's scan-shift, four-state and layout checks pass. Closed in this pass, against the closing run (`runs/third_pass.rst`, c6def52):
 
 - Clock tree: insertion 3.146 -> 2.834 ns and skew 0.632 -> 0.528 ns at the slow corner (0.397 ns fast), within the 0.55 ns that the base leaves for the revision. The tree stage judges each padding on every pin below the buffer (a padding ahead of a branch buffer had made 319 registers the latest of all), and the ECO's clock aim first takes padding and SRAM chain buffers out of the tail and then lifts only what lies more than 0.50 ns below the aim (`runs/clock_window.rst`). Clock-pin slew 208 -> 88.8 ps, since leaf buffers stay in their registers' fences.
 - Utilization 54.7% -> 52.6%: buf_8 leaves in place of buf_16 (17,900 um2), test-mode hold at the repair stage's margin (1,930 fewer hold buffers) and about 1,100 clock buffers from the ECO in place of 3,366.
@@ -45,7 +57,7 @@ The base revision is signed off: `signoff run signoff/bte.toml` on the fourth pa
 Open:
 
 - The build folder of the fourth pass lost its synthesis outputs after the base's sign-off, through a `make` with another thread count; `make synth THREADS=8` rebuilt them with the same netlist (same MD5), and no later stage's stamp changed (`runs/fourth_pass.rst`).
-- Interface ECO revision: see `runs/fourth_pass.rst`. REVISION_STATUS
+- Interface ECO revision: signed off (SIGNOFF PASS bte_eco, 29 checks; scan shift and layout check pass), but not from the same clean run as the base: its flow was rebuilt by `make revision` at c87da98 on the fourth pass's base after two tap-stage fixes (d901c84: no repair in the tap stage, which stopped on a dont_touch clock-gate pin; c87da98: the antenna diodes of the old tap route removed, which had drawn three tap nets across the macro grid into 73 shorts), and signed off with the frozen configuration of e534a09. One `make signoff` of both revisions at one commit from an empty build folder has not been run. The revision's views were not built. `signoff run --release` was not tried on either configuration, and release 1.0 is not tagged, since no single clean run covers both revisions.
 - Frame spacing: the 2,100-cycle retrain bound holds only when boresight blocks are at least 1,100 cycles apart. The requirements give no frame spacing, and this stays an open question to the block owner.
 - DRC: the block is delivered without metal fill, which the chip adds at its own level, so the deck's density rules are not run on the block.
 - The routed clock tree's tail (the upper tree nets that cross the macro rows, about 0.5 ns above the bulk) was not rebuilt; the window is reached by lifting the bulk with about 1,100 buffers.
