@@ -388,7 +388,12 @@ def write_case(case):
     #   k VALUE MASK UNIT BLOCK                               STATUS read, (prdata & MASK) == VALUE; UNIT 1: it
     #                                                          must fall between the monopulse request after BLOCK
     #                                                          and its command, and show bit 0 or 1; UNIT 2: it
-    #                                                          must fall inside a run of tap updates, and show bit 3
+    #                                                          must fall inside a run of tap updates, and show bit 3;
+    #                                                          UNIT 3: bits 0 and 1 are kept for h, with the read's
+    #                                                          start after the last beat of BLOCK
+    #   h                                                     judge the UNIT 3 reads: bits 0 and 1 must each be
+    #                                                          seen set alone, and no read that shows bit 1 alone
+    #                                                          may start earlier than the first with bit 0 alone
     #   p                                                     check the capture burst phases and the trainer's
     #                                                          back-to-back interval
     #   g                                                     print the figures
@@ -948,6 +953,15 @@ def apb_access():
     case.read(ANGLE_VALID, 0xF)
     case.read(TAP_VALID, 0xF)
     case.read(STATUS, 0)
+
+    # STATUS swept through the service of a group, one read a group, two cycles later each time
+    for step, term in enumerate(range(4, 28)):
+        case.group(term, boresight=False)
+        case.idle(1 + 2 * step)
+        case.status(0, 0xFFFFFFFC, 3, case.last_block())
+        case.idle(200)
+    case.wait()
+    case.op("h")
     return case
 
 
