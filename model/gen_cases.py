@@ -36,6 +36,10 @@ NONE = 0xFFF
 ISOLATED_RETRAIN = 1082
 RETRAIN_SERVICE = 1059
 
+# a later enable moves the run of held updates back against the write-back request, so each idle
+# puts the request at another beat of the update being sent
+WRITEBACK_IDLES = (244, 250, 256, 262, 268)
+
 
 # pilot scene
 
@@ -844,20 +848,21 @@ def tap_resend():
     # the retrain of terminal 31 asks for its write-back while the held requests of terminals 0 to 23
     # are being sent. It must wait for the update in progress, and its own update must then go out
     # ahead of the terminals still waiting.
-    case.send(31, BORESIGHT, case.block(31, BORESIGHT))
-    retrained = case.engine.updates[-1]
-    assert retrained["term"] == 31 and not retrained["resend"]
-    retrained["flags"] = LOOSE | BETWEEN
-    case.write(CTRL, 0)
-    for term in range(24):
-        case.write(TAP_RESEND, term)
+    for idle in WRITEBACK_IDLES:
+        case.send(31, BORESIGHT, case.block(31, BORESIGHT))
+        retrained = case.engine.updates[-1]
+        assert retrained["term"] == 31 and not retrained["resend"]
+        retrained["flags"] = LOOSE | BETWEEN
+        case.write(CTRL, 0)
+        for term in range(24):
+            case.write(TAP_RESEND, term)
 
-    # accesses take about 21 cycles each on the RTL, so the run of 24 updates starts about 800 cycles
-    # after the block, and the write-back request, about 1,050 cycles after it, falls near the middle
-    case.idle(250)
-    case.write(CTRL, 1)
-    case.wait()
-    case.read(TAP_VALID)
+        # accesses take about 21 cycles each on the RTL, so the run of 24 updates starts about 800 cycles
+        # after the block, and the write-back request, about 1,050 cycles after it, falls near the middle
+        case.idle(idle)
+        case.write(CTRL, 1)
+        case.wait()
+        case.read(TAP_VALID)
     return case
 
 
