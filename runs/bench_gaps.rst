@@ -155,3 +155,67 @@ Each new check was seen to fail on a faulty copy of the tap sender or of the reg
 The register table gives bit 3 of ``STATUS`` only as tap sender busy. The run reads a terminal that waits in the send mask as work of the sender, so the bit is expected set while the update of terminal 12 is held, and the RTL agrees. This reading should be confirmed in the specification.
 
 The idle of 250 cycles rests on the RTL's access time of about 21 cycles. If accesses became about 10 cycles slower or 7 cycles faster, the write-back would fall outside the run, and the check would then fail rather than pass. The wait is reached at one point only, with about 10 cycles of an update left. The mutant check and the gate-level runs were not repeated. The second bench time lies close to the budget of 40 s, and more than half of it is spent in ``burst`` (22.6 s), which this change does not touch.
+
+Busy bits alone and more write-back points
+------------------------------------------
+
+Bits 0 and 1 of ``STATUS`` are now judged each on its own at the end of ``apb_access``. Terminals 4 to 27 each send their four offset blocks, and one ``STATUS`` read follows each group, starting two cycles later than the one before, so that the reads sweep through the monopulse request, the hand-over and the command. The operation ``h`` then requires a read with bit 0 set alone, a read with bit 1 set alone, and no read showing the angle loop alone that starts earlier than the first read showing the monopulse alone, since the loop works on the errors that the monopulse delivers. Every other bit must read 0.
+
+.. code-block:: text
+
+   NOTE STATUS bits 1:0 by read start after the last beat: 3:00 3:00 6:00 8:01 11:01 11:01 13:01 17:01 19:01 19:01 22:01 24:01 27:01 27:01 30:01 33:01 35:01 35:01 38:10 41:10 41:10 43:00 46:00 49:00
+
+The loop shows busy alone in three of the 24 reads. Its window lasts about seven cycles, so a sweep with steps of more than about four cycles could miss it, and the check would then fail.
+
+The write-back that waits for a send is reached at five points in ``tap_resend``. The scenario with terminal 31 is repeated with the enable 244, 250, 256, 262 and 268 cycles after the resend writes. The retrain's update ends 1,087, 1,094, 1,097, 1,088 and 1,091 cycles after its block, against 1,082 on an idle sender, so the write-back waits 5 to 15 cycles. Each update is checked as before, and the bench fails if two of these updates end the same number of cycles after their blocks, which would mean that a change of access time has folded two points into one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Simulated time of ``apb_access`` and ``tap_resend``
+     - 329 us and 168 us
+     - 418 us and 212 us
+   * - Bench simulation, sum of the twelve runs
+     - 32.8 s
+     - 31.6 s
+   * - Mutants caught, general and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - Line and branch coverage
+     - 99.59% and 98.77%
+     - 99.59% and 98.77%
+
+Both bench times come from ``signoff run signoff/bte.toml --only bench -j 3`` on a lightly loaded machine, before at 9562e89 and after with these changes, and differ within the machine's noise. Under the load of a coverage run beside it, the sum reached 38.3 s.
+
+Each new check was seen to fail on a faulty copy of the register file, built by Verilator outside the sign-off with the same options.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faulty copy
+     - Run
+     - First lines
+   * - ``STATUS`` bit 1 tied low
+     - ``apb_access``
+     - ``no swept STATUS read shows the angle loop busy alone``
+   * - ``STATUS`` bits 0 and 1 swapped
+     - ``apb_access``
+     - ``STATUS read 8 cycles after the last beat shows the angle loop busy alone, earlier than any read with the monopulse busy alone (38)``
+   * - ``STATUS`` bit 0 tied low
+     - ``apb_access``
+     - ``STATUS 00000000 between a monopulse request and its command shows neither unit busy``, ``no swept STATUS read shows the monopulse busy alone``
+   * - Enable idles 242, 246, 250, 254, 256, 258, 262 and 266 in the generator
+     - ``tap_resend``
+     - ``retrain updates 1 and 6 inside runs both ended 1086 cycles after their blocks``
+
+Bit 1 tied low and the swapped bits passed the previous bench.
+
+Still open
+----------
+
+``DROP_COUNT`` bits 14 and 15 and its limit of 65,535 are still not reached. A case of 4,000 zero-data boresight blocks, built like the burst of ``burst`` but outside ``tests/cases``, took 7.3 s, about 37,000 cycles a second. Every drop takes a whole block, and about one block in 15 still finds a slot, so the limit needs about 70,000 blocks, or 4.5 million cycles and about two minutes of one run. Bit 14 alone would add about 8,700 blocks and 15 s to ``burst``. Either breaks the bench's budget of 40 s for all runs, which the mutant check repeats, and a thirteenth run would not help, since the sign-off takes twelve at most.
+
+Survivor 98 of the mutant check (bank L's read enable held high during writes) cannot change a port. The beam banks grant a monopulse read only when neither bank of its axis is written in that cycle, and a window read only when its own bank is not written. A read granted in cycle t reaches the macro output in t+1 and the read register in t+2, where the monopulse, by its ``return_valid`` tag, and the register file, by ``win_done``, take it. The write-through that the mutant adds to a write in t+1 reaches the read register only in t+3. No document says what a macro's read enable must do during a write, or that a memory is never read and written in one cycle, and the bench may not reach inside the design, so no check was written for it.
