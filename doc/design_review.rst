@@ -116,22 +116,22 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The second pass's latest register sits 0.40 ns above the routed mean clock arrival, and the SRAM clocks were aimed 0.15 ns below a mean from placement estimates with a 0.1 ns tolerance, which gave 0.722 ns of skew. The interface ECO may not touch the clock tree, and the base's timing ECO even upsized SRAM clock drivers.
      - serious
      - Early leaves are padded after the tree, each padding judged on every pin below it, each SRAM chain ends beside its macro and is aimed no more than 0.40 ns ahead of the latest register, and the timing ECO reads the sign-off's parasitics, takes padding out of the routed tail and lifts only drivers more than 0.50 ns below its aim; no clock driver is resized. The base is frozen only with skew at 0.55 ns or less at both corners.
-     - the layout check's skew on the base before the ECO starts, and on the ECO revision. Fourth pass (``runs/fourth_pass.rst``, 14157b7): 0.528 ns slow and 0.397 ns fast on the base, insertion 2.834 ns; the revision's figures are in the same record
+     - the layout check's skew on the base before the ECO starts, and on the ECO revision. Release pass (``runs/release_pass.rst``, 9562e89): 0.528 ns slow and 0.397 ns fast on the base, insertion 2.834 ns; 0.515 and 0.386 ns on the revision
    * - E2
      - The south and east tap pin sites lie about 1,450 um apart, and nothing held the tap sender at the spine's east end. A tap register moved between the sites on its frozen clock leaf would break the clock slew limit and sit far from the mean arrival.
      - serious
      - The 48 tap registers are placed by region at the spine's east end, below the north half of the east edge, and drive the south pins through repeaters in the base. The ECO reroutes and rebuffers those 48 nets and moves no tap register.
-     - the ECO revision's frozen check (no tap register moved), sign-off clocks and port budgets on both revisions. Closing run: the tap registers stand in their region (distance 0.0 um), and the base's tap outputs keep their budget (``runs/paths_base.rst``, fourth pass); the revision's run is recorded in ``runs/fourth_pass.rst``
+     - the ECO revision's frozen check (no tap register moved), sign-off clocks and port budgets on both revisions. Closing run: the tap registers stand in their region (distance 0.0 um), and the base's tap outputs keep their budget (``runs/paths_base.rst``). Release pass (``runs/release_pass.rst``): the revision's frozen check passes with no tap register moved, and clocks and slack pass on both revisions
    * - E3
      - A pass-through output register drove 335 fF and a capture macro's read data 88 fF, so port and read registers lay away from their pins, because the corridor's soft blockage left the spine open along its whole width.
      - serious
      - Placement regions before global placement hold each pass-through stage at its corridor end, each SRAM's read registers in a strip along its pin edge and every other port register at its pin. The layout and placement checks bound each distance.
-     - sign-off electrical, and the CI placement check, seen to fail once on a moved register. Fourth pass: every register within its bound (129.4 um to a port pin, 41.7 um to a macro pin at most), and sign-off electrical passes
+     - sign-off electrical, and the CI placement check, seen to fail once on a moved register. Release pass: every register within its bound (129.4 um to a port pin, 41.7 um to a macro pin at most), and sign-off electrical passes
    * - E4
      - The ECO would start from a base whose netlist differed from the RTL at 781 registers, and the second pass's database mixed stages run at three commits.
      - serious
      - Unpacked arrays keep their names through synthesis, and the RTL no longer holds constant or duplicate registers (``runs/rtl_check.rst``). The base is rebuilt from one clean checkout at one commit, and the ECO starts only from a database that passes ``rtl``.
-     - the ``rtl`` check on the base and on the ECO revision, and the run record naming one commit. Fourth pass: ``rtl`` passes on the base, whose stages were all built at the one commit 14157b7 from an empty build folder (``runs/fourth_pass.rst`` names the open-item and revision commits pulled during the run)
+     - the ``rtl`` check on the base and on the ECO revision, and the run record naming one commit. Release pass: ``rtl`` passes on the base and on the revision, both built by one ``make signoff`` at commit 9562e89 from an empty build folder (``runs/release_pass.rst``)
    * - E5
      - The revision's tighter budgets stand in the project's own limits file, which binds first for the pilot and tap ports, so the locked entries are not consulted for them.
      - moderate

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The engine (cell ``bte``) is delivered as one hard block in two revisions. Both have the same outline (die 2483.52 x 1655.64 um), the same ports and the same cell name, so the chip can take either. The base revision is built to the specification's base budgets. The interface revision is the base's routed database after the interface ECO: the 48 tap pins move from the south edge to the north half of the east edge, and the pilot and tap budgets are tighter. It awaits the approval of the demodulator's owner. Both revisions are signed off in the fourth pass (``runs/fourth_pass.rst``), the revision from a rebuild of its own flow on the base of that pass, and ``signoff/pending`` is empty.
+The engine (cell ``bte``) is delivered as one hard block in two revisions. Both have the same outline (die 2483.52 x 1655.64 um), the same ports and the same cell name, so the chip can take either. The base revision is built to the specification's base budgets. The interface revision is the base's routed database after the interface ECO: the 48 tap pins move from the south edge to the north half of the east edge, and the pilot and tap budgets are tighter. It awaits the approval of the demodulator's owner. Both revisions are signed off by one ``make signoff`` from an empty build folder at commit 9562e89, the release pass (``runs/release_pass.rst``), which is release 1.0, and ``signoff/pending`` is empty.
 
 Views
 -----
@@ -27,6 +27,8 @@ Views
      - Parasitics of the sign-off's extraction of the same database
    * - ``bte_func.sdc``, ``bte_capture.sdc``, ``bte_shift.sdc``
      - Constraints of each mode, written by the timer as it read them, with the port budgets referred to a register clock pin at the mean clock arrival
+
+The abstract carries no antenna figures on its pins, so the chip's router and antenna check cannot see the gates and diodes behind them. Every port meets a buffer inside the block before any logic (the sign-off's ``port_buffers`` item). The chip should put a diode (``sg13g2_antennanp``) beside each of the block's inputs on nets long enough to need one, or check its own GDS with the kit's antenna deck.
 
 Fill cells contain no devices and are left out of both netlists. Each model is written by an OpenROAD run that has loaded that corner alone. The build reads each model back in OpenSTA and fails when its pins differ from the netlist's ports, when its clock latency differs from the flat block's by more than 2 ps, when its clock-to-output time at any output differs from the flat block's by more than 5%, or when any of these figures does not fall from the slow to the typical to the fast corner. It also fails when the abstract's pins differ from the database's ports or lie on other layers, when a SPEF leaves a driven net unannotated, and when the log of any tool run holds an error or a warning.
 
@@ -154,29 +156,29 @@ Uncertainty is 0.22 ns for setup and 0.05 ns for hold. Each clock pin drives a b
    * - Latest insertion, extracted, slow (layout check, with the SDC's derates and driver)
      - 2.834
      - 1.091
-     - ``runs/fourth_pass.rst``
+     - ``runs/release_pass.rst``
    * - Latest insertion, extracted, fast (layout check)
      - 1.427
      - 0.483
-     - ``runs/fourth_pass.rst``
+     - ``runs/release_pass.rst``
    * - Skew, extracted, slow and fast
      - 0.528 and 0.397
      - 0.133 and 0.057
-     - ``runs/fourth_pass.rst``
+     - ``runs/release_pass.rst``
    * - Insertion in the timing models, slow
      - 2.108 to 2.611
      - 0.825 to 0.952
-     - base views of the fourth pass
+     - base views of the release pass
    * - Insertion in the timing models, typical
      - 1.359 to 1.791
      - 0.529 to 0.616
-     - base views of the fourth pass
+     - base views of the release pass
    * - Insertion in the timing models, fast
      - 0.948 to 1.326
      - 0.373 to 0.427
-     - base views of the fourth pass
+     - base views of the release pass
 
-The model figures are for the rising edge, without derates and without a driver at the pin, and equal the flat block's at every corner (``make views-bte`` on the fourth pass's base database). In the fourth pass the insertion of ``clk`` (2.834 ns slow, 1.427 ns fast) and its skew (0.528 ns slow, 0.397 ns fast) meet their limits of 3.0 and 0.6 ns; the interface ECO revision keeps the base's tree.
+The model figures are for the rising edge, without derates and without a driver at the pin, and equal the flat block's at every corner (``make views-bte`` on the release pass's base database). In the release pass the insertion of ``clk`` (2.834 ns slow, 1.427 ns fast) and its skew (0.528 ns slow, 0.397 ns fast) meet their limits of 3.0 and 0.6 ns. The interface ECO revision keeps the base's tree cell for cell. Its own extraction, with the tap nets routed anew, gives 2.816 and 1.416 ns of insertion and 0.515 and 0.386 ns of skew in the layout check, and its models give ``clk`` insertions of 2.103 to 2.593 ns (slow), 1.359 to 1.778 ns (typical) and 0.948 to 1.316 ns (fast).
 
 Resets
 ------
@@ -232,7 +234,7 @@ Supplies and grid
 
 The supply pins ``VDD`` and ``VSS`` are 65 vertical TopMetal1 straps each, 2.2 um wide at a pitch of 37.8 um and running from 11.12 um to 1644.52 um. TopMetal2 is left to the chip, whose grid joins the straps by TopVia2. Inside the block, the standard-cell rails join TopMetal1 through via stacks, and each SRAM through a Metal5 grid of its own. Signals use Metal1 to Metal5 only.
 
-The specification limits the static drop to 3% of the supply on each rail, and ``signoff/bte.limits.toml`` holds the block to that figure at its own pins. The drops of block and chip add, so the two together must stay within 3%. The block's sign-off in the fourth pass (``runs/fourth_pass.rst``) measured 0.129% (1.54 mV) at worst, fed ideally at the 65 pin shapes of each rail. The chip's grid may therefore drop up to 2.87% to the block's pins. A fixed split between the levels has not been set.
+The specification limits the static drop to 3% of the supply on each rail, and ``signoff/bte.limits.toml`` holds the block to that figure at its own pins. The drops of block and chip add, so the two together must stay within 3%. The block's sign-off in the release pass (``runs/release_pass.rst``) measured 0.129% (1.54 mV) for each revision at worst, fed ideally at the 65 pin shapes of each rail. The chip's grid may therefore drop up to 2.87% to the block's pins. A fixed split between the levels has not been set.
 
 Fill
 ----
@@ -269,9 +271,9 @@ The fast models join standard cells characterized at -40 C with SRAM views chara
 Estimates
 ---------
 
-The following figures of the fourth pass (``runs/fourth_pass.rst``) rest on the SRAMs' abstract views (their Liberty and LEF, not their transistors) or on the typical corner alone, and are estimates:
+The following figures of the release pass (``runs/release_pass.rst``) rest on the SRAMs' abstract views (their Liberty and LEF, not their transistors) or on the typical corner alone, and are estimates:
 
-* Power, 101.5 mW at the typical corner on the workload's activity (2.5 mW of it in the macros, from their Liberty tables, and 34.9 mW in the clock tree), without glitch power.
+* Power, 101.5 mW (base) and 101.3 mW (revision) at the typical corner on the workload's activity (2.5 mW of it in the macros, from their Liberty tables, and 34.9 mW in the clock tree), without glitch power.
 * Static drop, 0.129% (1.54 mV), with each macro drawing its current at its supply pins and its own array grid not analysed.
 * Every timing figure that passes through an SRAM, such as the read paths, from the macros' Liberty models.
 * Clock-pin slew, 88.8 ps at most against 150 ps, which is judged at the typical corner only.
@@ -279,4 +281,4 @@ The following figures of the fourth pass (``runs/fourth_pass.rst``) rest on the 
 Status
 ------
 
-The views of the base were built and checked by ``make views-bte`` on the fourth pass's final base database (stages built at 14157b7), with parasitics extracted by the build: every model read back with the flat block's clock latency, and clock-to-output of 322 outputs within +1.8% of flat at the slow corner. The views of the revision were not built on the fourth pass's revision database. Neither revision's views have yet been read by a chip-level flow.
+The views of both revisions were built and checked by ``make views-bte`` and ``make views-bte_eco`` in the clone of the release pass, from that run's final databases and the sign-off's extracted parasitics. Every model of either revision read back with the flat block's clock latency, and the clock-to-output of all 322 outputs lay within +1.8% of flat at the slow and typical corners and +1.9% at the fast corner. Neither revision's views have yet been read by a chip-level flow.

@@ -1,7 +1,7 @@
 Worst paths of the fourth pass
 ==============================
 
-Written by ``make paths-bte`` (``scripts/path_report.tcl``, one session a mode and corner) on the base's final database of the fourth pass (``runs/fourth_pass.rst``, stages built at commit 14157b7) with the sign-off's extracted parasitics, and copied here unchanged apart from the layout. Setup is at the slow corner and hold at the fast corner; recovery and removal checks are included with setup and hold. The capture and shift modes time the core clock at the 40 ns scan period, so their setup slacks are large. The ``clock`` column is the capturing clock.
+Written by ``make paths-bte`` (``scripts/path_report.tcl``, one session a mode and corner) on the base's final database of the fourth pass (``runs/fourth_pass.rst``, stages built at commit 14157b7) with the sign-off's extracted parasitics, and copied here unchanged apart from the layout. Setup is at the slow corner and hold at the fast corner; recovery and removal checks are included with setup and hold. The capture and shift modes time the core clock at the 40 ns scan period, so their setup slacks are large. The ``clock`` column is the capturing clock. ``make paths-bte`` on the release pass's base database (``runs/release_pass.rst``, commit 9562e89) wrote every line again unchanged.
 
 The interface ECO tightens the pilot input budget by 0.89 ns and the tap output budget by 0.74 ns. In the base the pilot inputs keep 2.615 ns of setup slack and the tap outputs 1.505 ns, so both would keep slack under the revision's budgets even before the tap pins move closer to their registers.
 

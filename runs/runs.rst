@@ -296,3 +296,23 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0
      - 52.6%
      - fourth_pass.rst
+   * - release pass, clean checkout (base)
+     - 9562e89
+     - sign-off (SIGNOFF PASS, and with --release)
+     - 0.050
+     - 0.000
+     - 0.038
+     - 0
+     - 0
+     - 52.6%
+     - release_pass.rst, paths_base.rst
+   * - release pass, interface ECO revision in the same run
+     - 9562e89
+     - sign-off (SIGNOFF PASS, and with --release)
+     - 0.052
+     - 0.000
+     - 0.049
+     - 0
+     - 0
+     - 52.6%
+     - release_pass.rst, paths_eco.rst

@@ -4,11 +4,11 @@
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the base's final database from the fourth pass (`runs/fourth_pass.rst`): `make signoff` in a fresh clone at commit 14157b7 with an empty build folder. Macros are the brown blocks in four rows, the blue band across the middle is the pass-through corridor with its register stages at both ends, pins are red, and the placement density is drawn in colour from blue (empty) to red (full). Signal wires and the supply straps are hidden.
+The picture is the base's final database from the release pass (`runs/release_pass.rst`): `make signoff` in a fresh clone at commit 9562e89 with an empty build folder. Macros are the brown blocks in four rows, the blue band across the middle is the pass-through corridor with its register stages at both ends, pins are red, and the placement density is drawn in colour from blue (empty) to red (full). Signal wires and the supply straps are hidden.
 
 ## Targets and results
 
-Figures are from the fourth pass (`runs/fourth_pass.rst`): every stage of the base built at commit 14157b7 from an empty build folder, signed off with the open items of 74c69c3 (no stage input differs). Sign-off figures use extracted parasitics at the slow, typical and fast corners in the modes func, capture and shift; power is at the typical corner on the workload's activity. The interface ECO revision is described under Status.
+Figures are from the release pass (`runs/release_pass.rst`): `make signoff` with `RECORD=1` in a fresh clone at commit 9562e89, with an empty build folder and an empty `HOME`, which built both revisions from synthesis to GDS and signed each off in one run of 154 minutes. Release 1.0 is tagged at that commit. Sign-off figures use extracted parasitics at the slow, typical and fast corners in the modes func, capture and shift; power is at the typical corner on the workload's activity.
 
 | Target | Limit | Result (base) | Run |
 |---|---|---|---|
@@ -27,42 +27,42 @@ Figures are from the fourth pass (`runs/fourth_pass.rst`): every stage of the ba
 | Clock insertion delay | 3.0 ns | 2.834 ns (clk, slow), 1.427 ns (clk, fast), 1.091 ns (pclk, slow) | `check_layout` |
 | Clock skew | 0.6 ns (0.55 ns for the base) | 0.528 ns (clk, slow), 0.397 ns (clk, fast), 0.133 ns (pclk, slow) | `check_layout` |
 | Clock-pin slew, typical corner | 150 ps | 88.8 ps | sign-off `clocks` |
-| Pilot input and tap output slack (base budgets) | met | +2.615 ns and +1.505 ns (func, slow) | `runs/paths_base.rst` |
+| Pilot input and tap output slack (base budgets) | met | +2.615 ns and +1.505 ns (func, slow) | `make paths`, `runs/paths_base.rst` |
 | Static IR drop | 3% per rail | 0.129% (1.54 mV), an estimate (SRAM abstracts) | sign-off `ir` |
 | Power | | 101.5 mW, of which 34.9 mW clock, typical corner, workload, an estimate | sign-off `power` |
 | DRC, LVS, antennas, routing | clean | clean (no fill, so the density rules are left to the chip) | sign-off |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS bte: 28 passed | `runs/fourth_pass.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS bte: 28 passed | `runs/release_pass.rst` |
 
-The interface ECO revision (`signoff/bte_eco.toml`), rebuilt by `make revision` at c87da98 on that base and signed off with the configuration of e534a09 (`runs/fourth_pass.rst`):
+The interface ECO revision (`signoff/bte_eco.toml`), built by `make revision` in the same run from the base's final database:
 
 | Target | Limit | Result (revision) | Run |
 |---|---|---|---|
-| Setup and hold, pilot input 3.85 ns and tap output 4.07 ns budgets | met | setup +0.052 ns, hold +0.049 ns in the last ECO extraction; sign-off `slack` passes | sign-off `slack` |
+| Setup and hold, pilot input 3.85 ns and tap output 4.07 ns budgets | met | setup +0.052 ns, hold +0.049 ns | sign-off `slack` |
 | Tap pins in the north half of the east edge, other pins and order unchanged | as `doc/pins_eco.csv` | 0 differences | `check_layout`, sign-off `frozen` |
 | Clock tree, macros, outline, logic unchanged; at most 4% of cells added or moved | frozen | clock tree, logic, ports, pins, pin order, outline and placement unchanged but for the 48 tap pins and the 48 `tap_wire_*` buffers; 1 cell added, 48 removed, none moved or resized: 0.001% of the base's cells against 4% | sign-off `frozen`, `goals` |
 | Equal to the frozen RTL and to the base netlist | equal | `rtl` and `equiv` pass | sign-off |
 | Clock insertion delay and skew | 3.0 ns, 0.6 ns | 2.816 ns and 0.515 ns (slow), 1.416 ns and 0.386 ns (fast) | `check_layout` |
 | Utilization | 52%, within one point | 52.6% | `check_layout` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS bte_eco: 29 passed | `runs/fourth_pass.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS bte_eco: 29 passed | `runs/release_pass.rst` |
 
 ## Status
 
-The base revision and the interface ECO revision are each signed off. The base: `signoff run signoff/bte.toml` on the fourth pass's database gave SIGNOFF PASS with 28 checks passed (lock, frozen, rebuilt, levels and faults not applicable; record written with `RECORD=1`), and the project's scan-shift, four-state and layout checks pass. Closed in this pass, against the closing run (`runs/third_pass.rst`, c6def52):
+Both revisions are signed off from one run. `make signoff` in a fresh clone at 9562e89 rebuilt the base from synthesis, built the interface ECO revision on the base's final database, and gave SIGNOFF PASS bte (28 checks) and SIGNOFF PASS bte_eco (29 checks), with the project's scan-shift, four-state and layout checks passing on each (`signoff: 9 passed, 0 failed`). Every database of that run equals the fourth pass's (`runs/fourth_pass.rst`, same MD5), where the causes of the last misses were fixed: the clock tree's padding and the ECO's clock aim (`runs/clock_window.rst`), test-mode hold at the repair margin, repair buffers in their loads' fences, and the revision's tap stage (no repair on the frozen tree, and the old route's antenna diodes removed). `signoff/pending` is empty.
 
-- Clock tree: insertion 3.146 -> 2.834 ns and skew 0.632 -> 0.528 ns at the slow corner (0.397 ns fast), within the 0.55 ns that the base leaves for the revision. The tree stage judges each padding on every pin below the buffer (a padding ahead of a branch buffer had made 319 registers the latest of all), and the ECO's clock aim first takes padding and SRAM chain buffers out of the tail and then lifts only what lies more than 0.50 ns below the aim (`runs/clock_window.rst`). Clock-pin slew 208 -> 88.8 ps, since leaf buffers stay in their registers' fences.
-- Utilization 54.7% -> 52.6%: buf_8 leaves in place of buf_16 (17,900 um2), test-mode hold at the repair stage's margin (1,930 fewer hold buffers) and about 1,100 clock buffers from the ECO in place of 3,366.
-- Slew and load: no miss left after two ECO rounds (one slew miss of 0.7 ps in the closing run).
-- Power 114.6 -> 101.5 mW (clock 46.4 -> 34.9 mW).
+Release 1.0 is tagged `release-1.0` at 9562e89. `signoff run --release` in the same clone gave SIGNOFF PASS bte (29 checks) and SIGNOFF PASS bte_eco (30 checks), the record compared with `runs/signoff.csv` in each, which the run had left unchanged. At a release the sign-off leaves the kit's extra DRC rules out for a design of this size; they ran and passed in the run's own sign-off.
+
+The hand-off views of both revisions (`make views`) were built in that clone from the run's databases and the sign-off's parasitics, and each model was read back against the flat block (`runs/release_pass.rst`, `doc/integration.rst`). The lock's files equal the project's copies (`signoff lock`: LOCK PASS); the sign-off's `lock` check is not applicable in a clone, which has no lock folder beside it.
 
 Open:
 
-- The build folder of the fourth pass lost its synthesis outputs after the base's sign-off, through a `make` with another thread count; `make synth THREADS=8` rebuilt them with the same netlist (same MD5), and no later stage's stamp changed (`runs/fourth_pass.rst`).
-- Interface ECO revision: signed off (SIGNOFF PASS bte_eco, 29 checks; scan shift and layout check pass), but not from the same clean run as the base: its flow was rebuilt by `make revision` at c87da98 on the fourth pass's base after two tap-stage fixes (d901c84: no repair in the tap stage, which stopped on a dont_touch clock-gate pin; c87da98: the antenna diodes of the old tap route removed, which had drawn three tap nets across the macro grid into 73 shorts), and signed off with the frozen configuration of e534a09. One `make signoff` of both revisions at one commit from an empty build folder has not been run. The revision's views were not built. `signoff run --release` was not tried on either configuration, and release 1.0 is not tagged, since no single clean run covers both revisions.
 - Frame spacing: the 2,100-cycle retrain bound holds only when boresight blocks are at least 1,100 cycles apart. The requirements give no frame spacing, and this stays an open question to the block owner.
 - DRC: the block is delivered without metal fill, which the chip adds at its own level, so the deck's density rules are not run on the block.
-- The routed clock tree's tail (the upper tree nets that cross the macro rows, about 0.5 ns above the bulk) was not rebuilt; the window is reached by lifting the bulk with about 1,100 buffers.
+- The routed clock tree's tail (the upper tree nets that cross the macro rows, about 0.5 ns above the bulk) was not rebuilt; skew is met by lifting the bulk with about 1,100 buffers, and the revision inherits that tree.
+- The views have not been read by a chip-level flow.
 
-Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 65,535 are never reached. Every drop takes a whole block of 64 beats, so the limit needs about 4.5 million cycles once the retrains that still find a slot are counted, and the bench simulates about 37,000 cycles a second. That alone would take about two minutes against the 40 s budget of all twelve runs, which take about 32 s now, and bit 14 alone would add about 15 s. The specification gives no way to preset the counter, so `burst` still stops at 8,254 drops. One control mutant survives (survivor 98: `beam_banks.banks[0].sram.write` stuck at 0 in the read enable `~write` of `rtl/bte_sram_256x64.sv`, line 16). It keeps the read enable of bank L on during writes, so the macro's output takes the written word. No port can see this. The beam banks never grant a monopulse or window read of a bank in a cycle in which it is written, and both readers take the word from the read register two cycles after the grant, one cycle before a write in between could reach that register. No document states what the read enable must do during a write, and the bench does not look inside the design, so there is no check for it. `STATUS` bits 0 and 1 are judged each on its own in `apb_access`: 24 reads swept through the service of a group must show the monopulse busy alone and later the angle loop busy alone. A write-back that waits for a send is reached at five points of the update in `tap_resend`, with waits of 5 to 15 cycles (`runs/bench_gaps.rst`). The four-state run sees one steering command and one tap update with zero or unit data.
+Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 65,535 are never reached. Every drop takes a whole block of 64 beats, so the limit needs about 4.5 million cycles once the retrains that still find a slot are counted, and the bench simulates about 37,000 cycles a second. That alone would take about two minutes against the 40 s budget of all twelve runs, which take about 32 s now, and bit 14 alone would add about 15 s. The specification gives no way to preset the counter, so `burst` still stops at 8,254 drops. One control mutant survives (survivor 98: `beam_banks.banks[0].sram.write` stuck at 0 in the read enable `~write` of `rtl/bte_sram_256x64.sv`, line 16). It keeps the read enable of bank L on during writes, so the macro's output takes the written word. By a reading of the beam banks' RTL, which is no proof, no port can see this: the beam banks never grant a monopulse or window read of a bank in a cycle in which it is written, and both readers take the word from the read register two cycles after the grant, one cycle before a write in between could reach that register. No document states what the read enable must do during a write, and the bench does not look inside the design, so there is no check for it. The four-state run sees one steering command and one tap update with zero or unit data.
+
+After release 1.0 the bench gained two checks, in commits e2d2662 and 1c205e4, which change only the bench and its cases (`runs/bench_gaps.rst`). `STATUS` bits 0 and 1 are judged each on its own in `apb_access`, where 24 reads swept through the service of a group must show the monopulse busy alone and later the angle loop busy alone. A write-back that waits for a send is reached at five points of the update in `tap_resend`, with waits of 5 to 15 cycles. The sign-off's lock, design, bench, coverage and mutants groups pass with them; the release run's bench checked the two bits only together and reached that write-back at one point.
 
 ## Layout of the repository
 
@@ -93,6 +93,6 @@ The CI sequence was last run through `.ci/run` in a fresh clone of commit beda47
 
 Stages, each saving a database in `build/bte/`: `make synth`, `floorplan`, `pdn`, `place`, `reset`, `cts`, `repair`, `test_hold`, `global_route`, `detail_route`, `eco` and `gds`. A stage runs again when the content of one of its inputs changes. `make cases` regenerates the bench inputs.
 
-`make paths` writes the ten worst setup and hold endpoints of each mode, and the pilot and tap port slacks, from the final database and the sign-off's parasitics of each revision (`runs/paths_base.rst`). `scripts/write_pin_order.tcl` writes both pin order files from the floorplan's pins; the layout check then holds each final layout to its file. Always give make the same `THREADS` (8): the stamps hold the thread count, so another count rebuilds every stage from synthesis.
+`make paths` writes the ten worst setup and hold endpoints of each mode, and the pilot and tap port slacks, from the final database and the sign-off's parasitics of each revision (`runs/paths_base.rst`, `runs/paths_eco.rst`). `scripts/write_pin_order.tcl` writes both pin order files from the floorplan's pins; the layout check then holds each final layout to its file. Always give make the same `THREADS` (8): the stamps hold the thread count, so another count rebuilds every stage from synthesis.
 
-`make revision` builds the interface ECO revision in `build/bte_eco` from the base's final database, and `signoff/bte_eco.toml` signs it off; `make signoff` runs both. `make views` writes the hand-off views of both revisions (GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist with and without supplies, SPEF per corner, SDC per mode) to `build/bte/views` and `build/bte_eco/views`, and reads each model back against the flat block (`doc/integration.rst`).
+`make revision` builds the interface ECO revision in `build/bte_eco` from the base's final database, and `signoff/bte_eco.toml` signs it off; `make signoff` runs both. `make views` writes the hand-off views of both revisions (GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist with and without supplies, SPEF per corner, SDC per mode) to `build/bte/views` and `build/bte_eco/views`, and reads each model back against the flat block (`doc/integration.rst`). By default each revision's views extract their own parasitics in a sign-off run; after `make signoff`, `VIEW_PARASITICS_bte=build/signoff/bte/parasitics` and `VIEW_PARASITICS_bte_eco=build/signoff/bte_eco/parasitics` take the sign-off's instead, which the build accepts only when that report names the database's hash.
