@@ -60,7 +60,7 @@ Open:
 - The routed clock tree's tail (the upper tree nets that cross the macro rows, about 0.5 ns above the bulk) was not rebuilt; skew is met by lifting the bulk with about 1,100 buffers, and the revision inherits that tree.
 - The views have not been read by a chip-level flow.
 
-Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 65,535 are never reached. Every drop takes a whole block of 64 beats, so the limit needs about 4.5 million cycles once the retrains that still find a slot are counted, and the bench simulates about 37,000 cycles a second. That alone would take about two minutes against the 40 s budget of all twelve runs, which take about 32 s now, and bit 14 alone would add about 15 s. The specification gives no way to preset the counter, so `burst` still stops at 8,254 drops. One control mutant survives (survivor 98: `beam_banks.banks[0].sram.write` stuck at 0 in the read enable `~write` of `rtl/bte_sram_256x64.sv`, line 16). It keeps the read enable of bank L on during writes, so the macro's output takes the written word. By a reading of the beam banks' RTL, which is no proof, no port can see this: the beam banks never grant a monopulse or window read of a bank in a cycle in which it is written, and both readers take the word from the read register two cycles after the grant, one cycle before a write in between could reach that register. No document states what the read enable must do during a write, and the bench does not look inside the design, so there is no check for it. The four-state run sees one steering command and one tap update with zero or unit data.
+Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 65,535 are never reached. Every drop takes a whole block of 64 beats, so the limit needs about 4.5 million cycles once the retrains that still find a slot are counted, and the bench simulates about 37,000 cycles a second. That alone would take about two minutes against the 40 s budget of all twelve runs, which take about 32 s now, and bit 14 alone would add about 15 s. The specification gives no way to preset the counter, so `burst` still stops at 8,254 drops. One control mutant survives (survivor 98: `beam_banks.banks[0].sram.write` stuck at 0 in the read enable `~write` of `rtl/bte_sram_256x64.sv`, line 16). It keeps the read enable of bank L on during writes, so the macro's output takes the written word. By a reading of the beam banks' RTL, which is no proof, no port can see this: the beam banks never grant a monopulse or window read of a bank in a cycle in which it is written, and both readers take the word from the read register two cycles after the grant, one cycle before a write in between could reach that register. No document states what the read enable must do during a write, and the bench does not look inside the design, so there is no check for it. The four-state run sees one steering command and one tap update with zero or unit data. The RTL keeps `STATUS` bit 1 (angle loop busy) set while a terminal waits on a full steering queue; the specification does not say whether that counts as busy, and no check relies on it.
 
 After release 1.0 the bench gained two checks, in commits e2d2662 and 1c205e4, which change only the bench and its cases (`runs/bench_gaps.rst`). `STATUS` bits 0 and 1 are judged each on its own in `apb_access`, where 24 reads swept through the service of a group must show the monopulse busy alone and later the angle loop busy alone. A write-back that waits for a send is reached at five points of the update in `tap_resend`, with waits of 5 to 15 cycles. The sign-off's lock, design, bench, coverage and mutants groups pass with them; the release run's bench checked the two bits only together and reached that write-back at one point.
 
@@ -89,7 +89,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off group
 
 `make signoff` rebuilds the layout to GDS (`make gds`), then runs the base's sign-off and own checks beside the revision's flow and sign-off. The base side runs `signoff run signoff/bte.toml` with every group, and then the project's own checks: `scripts/scan_shift.sh` (shifts through all eight chains of the final netlist), `scripts/four_state.sh` (no control output unknown after reset, in Icarus) and `scripts/check_layout.tcl` (utilization, aspect ratio, pin sides and order, and insertion delay and skew over every register and SRAM clock pin at both corners, on the sign-off's SPEF). `RECORD=1` renews `runs/signoff.csv`.
 
-The CI sequence was last run through `.ci/run` in a fresh clone of commit beda47d, with an empty `HOME` and six threads, and ended `ci: 6 passed, 0 failed` in 10 minutes. Later commits change the revision's tap stage, which CI does not run, and documents and records.
+The CI sequence was last run through `.ci/run` in a fresh clone of commit bee5e61 (the release's sources with the later bench checks), with an empty `HOME` and eight threads, and ended `ci: 6 passed, 0 failed` in 12 minutes.
 
 Stages, each saving a database in `build/bte/`: `make synth`, `floorplan`, `pdn`, `place`, `reset`, `cts`, `repair`, `test_hold`, `global_route`, `detail_route`, `eco` and `gds`. A stage runs again when the content of one of its inputs changes. `make cases` regenerates the bench inputs.
 
