@@ -1,76 +1,8 @@
+source [file join [file dirname [info script]] check_procs.tcl]
+
 set failures {}
 proc miss {message} {
   lappend ::failures $message
-}
-
-proc micron {value} {
-  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-proc cell_kind {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    return macro
-  }
-  if {[$master isSequential]} {
-    return register
-  }
-  if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
-    return buffer
-  }
-  return gate
-}
-
-# D pins that a net reaches through buffers and at most one gate
-proc register_inputs {net {gates 0}} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set kind [cell_kind $inst]
-    if {$kind eq "register" && [[$iterm getMTerm] getName] eq "D"} {
-      lappend found $iterm
-    } elseif {$kind in {buffer gate} && $gates + ($kind eq "gate") <= 1} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} {
-          lappend found {*}[register_inputs [$output getNet] [expr {$gates + ($kind eq "gate")}]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# the Q pin that drives a net through buffers and at most one gate
-proc register_outputs {net {gates 0}} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return {}
-  }
-  set inst [$driver getInst]
-  set kind [cell_kind $inst]
-  if {$kind eq "register"} {
-    return [list $driver]
-  }
-  set found {}
-  if {$kind in {buffer gate} && $gates + ($kind eq "gate") <= 1} {
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] == 0} {
-        lappend found {*}[register_outputs [$input getNet] [expr {$gates + ($kind eq "gate")}]]
-      }
-    }
-  }
-  return $found
-}
-
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} {
-    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no pin shape"
-  }
-  return [list [micron $x] [micron $y]]
 }
 
 # Anything that cannot be read or computed fails the check as well.
@@ -90,12 +22,8 @@ set code [catch {
   set tech [[ord::get_db] getTech]
   set die [$block getDieArea]
   set core [$block getCoreArea]
-  set die_x1 [micron [$die xMax]]
-  set die_y1 [micron [$die yMax]]
-  set core_x0 [micron [$core xMin]]
-  set core_y0 [micron [$core yMin]]
-  set core_x1 [micron [$core xMax]]
-  set core_y1 [micron [$core yMax]]
+  lassign [box_microns $die] - - die_x1 die_y1
+  lassign [box_microns $core] core_x0 core_y0 core_x1 core_y1
   set halo 20.0
 
   # outline
@@ -118,12 +46,7 @@ set code [catch {
     taps_i      RM_IHPSG13_1P_256x48_c2_bm_bist {*lms*taps_i*}                MX
     taps_q      RM_IHPSG13_1P_256x48_c2_bm_bist {*lms*taps_q*}                MX
   }
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros $inst
-    }
-  }
+  set macros [macro_instances $block]
   foreach {role master pattern orientation} $roles {
     set found {}
     foreach inst $macros {
@@ -135,11 +58,7 @@ set code [catch {
       error "macro $role: [llength $found] instances of $master match $pattern"
     }
     set inst [lindex $found 0]
-    set box [$inst getBBox]
-    set x0($role) [micron [$box xMin]]
-    set y0($role) [micron [$box yMin]]
-    set x1($role) [micron [$box xMax]]
-    set y1($role) [micron [$box yMax]]
+    lassign [box_microns [$inst getBBox]] x0($role) y0($role) x1($role) y1($role)
     if {[$inst getOrient] ne $orientation} {
       miss "macro $role: orientation [$inst getOrient], expected $orientation"
     }
@@ -227,10 +146,7 @@ set code [catch {
     error "corridor: [llength $corridor] soft placement blockages, one expected"
   }
   set corridor [lindex $corridor 0]
-  set corridor_x0 [micron [$corridor xMin]]
-  set corridor_y0 [micron [$corridor yMin]]
-  set corridor_x1 [micron [$corridor xMax]]
-  set corridor_y1 [micron [$corridor yMax]]
+  lassign [box_microns $corridor] corridor_x0 corridor_y0 corridor_x1 corridor_y1
   if {$corridor_y1 > ($core_y0 + $core_y1) / 2 || $corridor_y0 < [lindex $spine 0] + $halo - $track} {
     miss "corridor: not in the lower half of the spine"
   }
@@ -253,11 +169,7 @@ set code [catch {
       continue
     }
     incr cells
-    set box [$inst getBBox]
-    set cx0 [micron [$box xMin]]
-    set cy0 [micron [$box yMin]]
-    set cx1 [micron [$box xMax]]
-    set cy1 [micron [$box yMax]]
+    lassign [box_microns [$inst getBBox]] cx0 cy0 cx1 cy1
     foreach role [array names keepout] {
       lassign $keepout($role) kx0 ky0 kx1 ky1
       if {$cx1 > $kx0 && $cx0 < $kx1 && $cy1 > $ky0 && $cy0 < $ky1} {
@@ -348,16 +260,7 @@ set code [catch {
     set layer [[$box getTechLayer] getName]
     set x [expr {([micron [$box xMin]] + [micron [$box xMax]]) / 2}]
     set y [expr {([micron [$box yMin]] + [micron [$box yMax]]) / 2}]
-    set side ""
-    if {[$box xMin] == [$die xMin]} {
-      set side west
-    } elseif {[$box xMax] == [$die xMax]} {
-      set side east
-    } elseif {[$box yMin] == [$die yMin]} {
-      set side south
-    } elseif {[$box yMax] == [$die yMax]} {
-      set side north
-    }
+    set side [pin_side $box $die]
     if {[[$box getTechLayer] getRoutingLevel] > [[$tech findLayer Metal5] getRoutingLevel]} {
       miss "pin $name: on $layer, above Metal5"
     }
@@ -420,61 +323,13 @@ set code [catch {
   }
 
   # port and read registers at their pins
-  # The tap registers are measured to their region beside the rounded-tap macro, because the ECO revision moves
-  # their pins.
   set port_bound 200.0
   set macro_bound 60.0
   set tap_region [$block findRegion tap]
   if {$tap_region eq "NULL"} {
     error "distance: the database has no tap region"
   }
-  set distances {}
-  foreach {group pattern} {passthrough_west soft_in_* passthrough_east soft_out_* pilot pil_* steering steer_* \
-    tap tap_* apb apb_*} {
-    dict set distances $group {}
-    foreach port [$block getBTerms] {
-      if {![string match $pattern [$port getName]] || [$port getNet] eq "NULL"} {
-        continue
-      }
-      set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-      set pin [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      if {[$port getIoType] eq "INPUT"} {
-        set iterms [register_inputs [$port getNet]]
-      } else {
-        set iterms [register_outputs [$port getNet]]
-      }
-      foreach iterm $iterms {
-        lassign [pin_xy $iterm] x y
-        if {$group eq "tap"} {
-          set distance 1e9
-          foreach region_box [$tap_region getBoundaries] {
-            set dx [expr {max(0.0, [micron [$region_box xMin]] - $x, $x - [micron [$region_box xMax]])}]
-            set dy [expr {max(0.0, [micron [$region_box yMin]] - $y, $y - [micron [$region_box yMax]])}]
-            set distance [expr {min($distance, $dx + $dy)}]
-          }
-        } else {
-          set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
-        }
-        set target [expr {$group eq "tap" ? "the tap region" : [$port getName]}]
-        dict lappend distances $group [list $distance [[$iterm getInst] getName] $target $port_bound]
-      }
-    }
-  }
-  foreach inst $macros {
-    set group "read [string map {\\ {}} [$inst getName]]"
-    dict set distances $group {}
-    foreach iterm [$inst getITerms] {
-      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      lassign [pin_xy $iterm] pin_x pin_y
-      foreach load [register_inputs [$iterm getNet]] {
-        lassign [pin_xy $load] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        dict lappend distances $group [list $distance [[$load getInst] getName] [[$iterm getMTerm] getName] $macro_bound]
-      }
-    }
-  }
+  set distances [register_distances $block $macros $tap_region $port_bound $macro_bound]
   dict for {group entries} $distances {
     if {[llength $entries] == 0} {
       miss "distance: no registers found at the pins of $group"

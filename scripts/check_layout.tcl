@@ -1,72 +1,4 @@
-proc micron {value} {
-  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-proc cell_kind {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    return macro
-  }
-  if {[$master isSequential]} {
-    return register
-  }
-  if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
-    return buffer
-  }
-  return gate
-}
-
-# D pins that a net reaches through buffers and at most one gate
-proc register_inputs {net {gates 0}} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set kind [cell_kind $inst]
-    if {$kind eq "register" && [[$iterm getMTerm] getName] eq "D"} {
-      lappend found $iterm
-    } elseif {$kind in {buffer gate} && $gates + ($kind eq "gate") <= 1} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} {
-          lappend found {*}[register_inputs [$output getNet] [expr {$gates + ($kind eq "gate")}]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# the Q pin that drives a net through buffers and at most one gate
-proc register_outputs {net {gates 0}} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return {}
-  }
-  set inst [$driver getInst]
-  set kind [cell_kind $inst]
-  if {$kind eq "register"} {
-    return [list $driver]
-  }
-  set found {}
-  if {$kind in {buffer gate} && $gates + ($kind eq "gate") <= 1} {
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] == 0} {
-        lappend found {*}[register_outputs [$input getNet] [expr {$gates + ($kind eq "gate")}]]
-      }
-    }
-  }
-  return $found
-}
-
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} {
-    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no pin shape"
-  }
-  return [list [micron $x] [micron $y]]
-}
+source [file join [file dirname [info script]] check_procs.tcl]
 
 set database build/bte/6_final.odb
 if {[info exists ::env(CHECK_ODB)]} {
@@ -228,18 +160,9 @@ read_db $database
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_x1 [micron [$die xMax]]
-set die_y1 [micron [$die yMax]]
-set core_x0 [micron [$core xMin]]
-set core_y0 [micron [$core yMin]]
-set core_x1 [micron [$core xMax]]
-set core_y1 [micron [$core yMax]]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
+lassign [box_microns $die] - - die_x1 die_y1
+lassign [box_microns $core] core_x0 core_y0 core_x1 core_y1
+set macros [macro_instances $block]
 puts "check_layout: $database, $revision revision"
 
 # utilization: cells without fill, decap and antenna cells, and macros, over the core
@@ -321,16 +244,7 @@ if {[catch {
     set layer [[$box getTechLayer] getName]
     set x [expr {([micron [$box xMin]] + [micron [$box xMax]]) / 2}]
     set y [expr {([micron [$box yMin]] + [micron [$box yMax]]) / 2}]
-    set side none
-    if {[$box xMin] == [$die xMin]} {
-      set side west
-    } elseif {[$box xMax] == [$die xMax]} {
-      set side east
-    } elseif {[$box yMin] == [$die yMin]} {
-      set side south
-    } elseif {[$box yMax] == [$die yMax]} {
-      set side north
-    }
+    set side [pin_side $box $die none]
     set position [expr {$side in {west east} ? $y : $x}]
     set place [format "%s edge at %.2f um" $side $position]
     if {![string match soft_* $name] && [regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
@@ -441,62 +355,14 @@ if {[llength $misses] > 20} {
 result pins [llength $misses] 0 [expr {[llength $misses] == 0}]
 
 # port and read registers at their pins
-# The tap registers are measured to their region beside the rounded-tap macro, because the ECO revision moves
-# their pins.
 set port_bound 200.0
 set macro_bound 60.0
-set distances {}
 if {[catch {
   set tap_region [$block findRegion tap]
   if {$tap_region eq "NULL"} {
     error "the database has no tap region"
   }
-  foreach {group pattern} {passthrough_west soft_in_* passthrough_east soft_out_* pilot pil_* steering steer_* \
-    tap tap_* apb apb_*} {
-    dict set distances $group {}
-    foreach port [$block getBTerms] {
-      if {![string match $pattern [$port getName]] || [$port getNet] eq "NULL"} {
-        continue
-      }
-      set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-      set pin [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      if {[$port getIoType] eq "INPUT"} {
-        set iterms [register_inputs [$port getNet]]
-      } else {
-        set iterms [register_outputs [$port getNet]]
-      }
-      foreach iterm $iterms {
-        lassign [pin_xy $iterm] x y
-        if {$group eq "tap"} {
-          set distance 1e9
-          foreach region_box [$tap_region getBoundaries] {
-            set dx [expr {max(0.0, [micron [$region_box xMin]] - $x, $x - [micron [$region_box xMax]])}]
-            set dy [expr {max(0.0, [micron [$region_box yMin]] - $y, $y - [micron [$region_box yMax]])}]
-            set distance [expr {min($distance, $dx + $dy)}]
-          }
-        } else {
-          set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
-        }
-        set target [expr {$group eq "tap" ? "the tap region" : [$port getName]}]
-        dict lappend distances $group [list $distance [[$iterm getInst] getName] $target $port_bound]
-      }
-    }
-  }
-  foreach inst $macros {
-    set group "read [string map {\\ {}} [$inst getName]]"
-    dict set distances $group {}
-    foreach iterm [$inst getITerms] {
-      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      lassign [pin_xy $iterm] pin_x pin_y
-      foreach load [register_inputs [$iterm getNet]] {
-        lassign [pin_xy $load] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        dict lappend distances $group [list $distance [[$load getInst] getName] [[$iterm getMTerm] getName] $macro_bound]
-      }
-    }
-  }
+  set distances [register_distances $block $macros $tap_region $port_bound $macro_bound]
 } message]} {
   detail "distance: cannot check: $message"
   result distance error <=${port_bound}um 0
