@@ -64,6 +64,8 @@ Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 6
 
 After release 1.0 the bench gained two checks, in commits e2d2662 and 1c205e4, which change only the bench and its cases (`runs/bench_gaps.rst`). `STATUS` bits 0 and 1 are judged each on its own in `apb_access`, where 24 reads swept through the service of a group must show the monopulse busy alone and later the angle loop busy alone. A write-back that waits for a send is reached at five points of the update in `tap_resend`, with waits of 5 to 15 cycles. The sign-off's lock, design, bench, coverage and mutants groups pass with them; the release run's bench checked the two bits only together and reached that write-back at one point.
 
+Also after release 1.0, the floorplan and layout checks take their shared procedures from `scripts/check_procs.tcl` (960d24b). On the release pass's placed and final databases of both revisions, and on the copy with three registers moved, both checks print the same results and exit with the same codes as before.
+
 ## Layout of the repository
 
 | Path | Contents |
