@@ -23,175 +23,58 @@ set start [clock seconds]
 remove_fillers
 global_route -start_incremental
 
-# clocks on routed arrivals
-# The tree stage pads early leaves on placement estimates, and the routed tree arrives later and spreads wider. In the
-# closing run this stage then put a buf_4 ahead of every leaf more than 0.45 ns ahead of the latest register, and with
-# that register far out in the tail the three rounds added 3,366 buffers, lifted the bulk of the tree towards it and
-# left insertion at 3.146 ns. The stage now first brings the tail down and then lifts only what lies below the window:
-# - The tail: a padding buffer on the path of a register later than the aim is taken out of the tree when every pin
-#   below it would still arrive within the window. Of the aims at most 2.90 ns that this reaches, the one that leaves
-#   fewest drivers short of the window and then adds fewest cells wins.
-# - The window: a driver whose pins arrive more than 0.50 ns ahead of the aim gets as many buf_4 as its gap needs, at
-#   the padding delay measured on this database, unless that would make a pin below it later than the aim.
-# Both rules are judged on every pin below the buffer in question, SRAM clock pins included.
+# clock corrections
+# The tree is built by plan and gets no padding here. A subtree whose mean routed arrival lies more than 60 ps from
+# the middle of all subtrees' means gets its entry buffer one size stronger or weaker, which moves it by about 40 ps
+# and adds no cell. Each resize is printed with its reason.
 set_propagated_clock [all_clocks]
-set window 0.50e-9
-set paths [clock_paths]
-set macros [::clock_arrival::macros]
-proc output_arrival {name pin} {
-  set found [::clock_arrival::at_vertex [lindex [[stage_pin $name $pin] vertices] 0] rise]
-  return [dict get $found clk slow]
-}
-# the padding buffers on the tree, with the delay that each adds and the pins below it
-set pads [dict create]
-set pad_delays {}
-# Besides the paddings, an SRAM's chain buffers other than the one beside the macro qualify: in the run of the closing
-# run's scripts, the chain of lms.taps_q hung on a leaf that the routed tree made late, and the macro was the latest
-# pin of all at 2.892 ns.
-proc removable {name} {
-  if {[regexp {^clkbuf_(pad|routed|sram_late)_} $name]} {
-    return 1
-  }
-  if {![regexp {^clkbuf_sram_[0-9]+_} $name]} {
-    return 0
-  }
-  foreach iterm [[[[[ord::get_db_block] findInst $name] findITerm X] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 0
-    }
-  }
-  return 1
-}
-dict for {pin entry} $paths {
-  lassign $entry arrival path
-  foreach name $path {
-    if {[dict exists $pads $name] || [removable $name]} {
-      dict lappend pads $name $pin
-    }
-  }
-}
-set delays [dict create]
-foreach name [dict keys $pads] {
-  set delay [expr {[output_arrival $name X] - [output_arrival $name A]}]
-  dict set delays $name $delay
-  lappend pad_delays $delay
-}
-set pad_delay [expr {[llength $pad_delays] > 0 ? [lindex [lsort -real $pad_delays] [expr {[llength $pad_delays] / 2}]] : 0.15e-9}]
-set latest 0.0
-dict for {pin entry} $paths {
-  if {[[[$pin instance] cell] name] ni $macros} {
-    set latest [expr {max($latest, [lindex $entry 0])}]
-  }
-}
-# Each aim from the latest pin down in steps of 10 ps gives the pads that come out and the buffers that the window then
-# needs. Of the aims at most 2.90 ns, the one whose window leaves fewest drivers short and then adds fewest cells wins;
-# when the tail cannot come down that far, the lowest aim that it reaches.
-set order [lsort -real -decreasing -index 1 [lmap {pin entry} $paths {list $pin [lindex $entry 0]}]]
-set latest_pin [lindex $order 0 1]
-proc plan_tail {aim} {
-  upvar paths paths pads pads delays delays window window order order
-  set shift [dict create]
-  set arrivals [dict create]
-  dict for {pin entry} $paths {
-    dict set arrivals $pin [lindex $entry 0]
-  }
-  foreach item $order {
-    set pin [lindex $item 0]
-    if {[lindex $item 1] <= $aim} {
+set below {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    if {[$net getFirstOutput] eq "NULL"} {
+      set driver ""
       break
     }
-    foreach name [lindex [dict get $paths $pin] 1] {
-      if {[dict get $arrivals $pin] <= $aim} {
-        break
-      }
-      if {![dict exists $pads $name] || [dict exists $shift $name]} {
-        continue
-      }
-      set delay [dict get $delays $name]
-      set earliest [tcl::mathfunc::min {*}[lmap below [dict get $pads $name] {dict get $arrivals $below}]]
-      if {$earliest - $delay < $aim - $window} {
-        continue
-      }
-      dict set shift $name $delay
-      foreach below [dict get $pads $name] {
-        dict set arrivals $below [expr {[dict get $arrivals $below] - $delay}]
-      }
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match clkbuf_entry_* [$driver getName]]} {
+      break
     }
-    if {[dict get $arrivals $pin] > $aim} {
-      return [list 0 {}]
+    set input [clock_input $driver]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      set driver ""
+      break
     }
+    set net [$input getNet]
   }
-  return [list 1 $shift]
-}
-proc plan_window {aim shift} {
-  upvar paths paths window window pad_delay pad_delay
-  lassign [clock_spread $paths $shift] drivers below
-  set plan [dict create]
-  set short 0
-  dict for {name direct} $drivers {
-    lassign $direct early late pins
-    if {$early >= $aim - $window} {
-      continue
-    }
-    set needed [expr {int(ceil(($aim - $window - $early) / $pad_delay))}]
-    set room [expr {int(floor(($aim - $late) / $pad_delay))}]
-    if {$room < $needed} {
-      incr short
-    }
-    if {$room > 0} {
-      dict set plan $name [list [expr {min($needed, $room)}] $pins]
-    }
-  }
-  return [list $plan $short]
-}
-set best {}
-for {set step 0} {$step <= 40} {incr step} {
-  set aim [expr {$latest_pin - $step * 0.01e-9}]
-  lassign [plan_tail $aim] reached shift
-  if {!$reached} {
-    break
-  }
-  lassign [plan_window $aim $shift] plan short
-  set buffers [tcl::mathop::+ 0 {*}[lmap {name entry} $plan {lindex $entry 0}]]
-  set cost [expr {$buffers - [dict size $shift]}]
-  puts [format "eco: aim %.3f ns: %d pads out, %d buffers in, %d drivers short of the window" [expr {$aim * 1e9}] \
-    [dict size $shift] $buffers $short]
-  # ranked by: how far above 2.90 ns, drivers short of the window, cells added
-  set rank [list [expr {max(0.0, $aim - 2.90e-9)}] $short $cost]
-  if {$best eq "" || [lindex $rank 0] < [lindex $best 0 0]
-    || ([lindex $rank 0] == [lindex $best 0 0] && ([lindex $rank 1] < [lindex $best 0 1]
-      || ([lindex $rank 1] == [lindex $best 0 1] && [lindex $rank 2] < [lindex $best 0 2])))} {
-    set best [list $rank $aim $shift $plan]
+  if {$driver ne "" && [string match clkbuf_entry_* [$driver getName]]} {
+    dict lappend below [$driver getName] [dict get $corners slow]
   }
 }
-if {$best eq ""} {
-  error "eco: no clock aim found"
+if {[dict size $below] == 0} {
+  error "eco: no subtree entry buffers on the clock tree"
 }
-lassign $best rank aim shift plan
-puts [format "eco: clock aim %.3f ns (latest pin %.3f ns, latest register %.3f ns, padding delay %.3f ns), %d pads out, %d drivers padded" \
-  [expr {$aim * 1e9}] [expr {$latest_pin * 1e9}] [expr {$latest * 1e9}] [expr {$pad_delay * 1e9}] [dict size $shift] [dict size $plan]]
+set means {}
+dict for {name values} $below {
+  dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set values [lsort -real [dict values $means]]
+set middle [expr {([lindex $values 0] + [lindex $values end]) / 2}]
+set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set rewired {}
-dict for {name delay} $shift {
+dict for {name mean} $means {
+  if {abs($mean - $middle) <= 0.06e-9} {
+    continue
+  }
   set inst [$block findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
+  set size [lsearch $sizes [[$inst getMaster] getName]]
+  set next [expr {$mean > $middle ? $size + 1 : $size - 1}]
+  if {$next < 0 || $next >= [llength $sizes]} {
+    continue
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  lappend rewired $input
-}
-# Each further buffer of a driver goes ahead of the one before, which then drives the driver's pins alone.
-dict for {name entry} $plan {
-  lassign $entry count pins
-  for {set index 0} {$index < $count} {incr index} {
-    set driver [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
-    pad_clock_driver [$driver getName] $pins clkbuf_routed_${round}_${index}_[regsub -all {[^A-Za-z0-9]+} $name _]
-  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $next]]
+  puts [format "eco: %s to %s, its subtree at %.3f ns against a middle of %.3f ns" $name [lindex $sizes $next] \
+    [expr {$mean * 1e9}] [expr {$middle * 1e9}]]
 }
 
 # long nets on extracted loads

@@ -73,98 +73,9 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# clock paths, drivers and the sinks below them
-# clock_paths gives, for each register or macro clock pin of clk, its arrival at the slow corner and the clock cells
-# on its path, its own driver first. clock_spread then gives two dicts: for each cell that drives clock pins itself,
-# the earliest and latest arrival at those pins and the pins; and for every cell on the tree, the earliest and latest
-# arrival at any pin below it. A buffer put ahead of a cell delays everything below it, so a padding is judged on the
-# whole subtree, not on the pins that the cell drives itself. A shift dict of cell names and seconds takes that much
-# off every pin below each named cell, for a cell that is to be taken out of the tree.
+# the clock input of a tree cell
 proc clock_input {inst} {
   return [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
-}
-proc clock_paths {} {
-  set paths [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-    set path {}
-    while {1} {
-      lappend path [$inst getName]
-      set input [clock_input $inst]
-      if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
-        break
-      }
-      set inst [[[$input getNet] getFirstOutput] getInst]
-    }
-    dict set paths $pin [list [dict get $corners slow] $path]
-  }
-  return $paths
-}
-proc clock_spread {paths {shift {}}} {
-  set drivers [dict create]
-  set below [dict create]
-  dict for {pin entry} $paths {
-    lassign $entry arrival path
-    foreach name $path {
-      if {[dict exists $shift $name]} {
-        set arrival [expr {$arrival - [dict get $shift $name]}]
-      }
-    }
-    set name [lindex $path 0]
-    if {[dict exists $drivers $name]} {
-      lassign [dict get $drivers $name] early late pins
-      dict set drivers $name [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}] [lappend pins $pin]]
-    } else {
-      dict set drivers $name [list $arrival $arrival [list $pin]]
-    }
-    foreach name $path {
-      if {[dict exists $below $name]} {
-        lassign [dict get $below $name] early late
-        dict set below $name [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
-      } else {
-        dict set below $name [list $arrival $arrival]
-      }
-    }
-  }
-  return [list $drivers $below]
-}
-proc clock_drivers {} {
-  return [clock_spread [clock_paths]]
-}
-
-# a clock driver's direct sinks, or the driver itself, delayed by a buf_4
-# A driver that drives only sinks gets the buffer ahead of its input, which delays its pins without loading the tree.
-# A driver that also drives other clock cells gets the buffer on its output for its own sinks alone, so that the
-# subtrees below it keep their arrival.
-proc pad_clock_driver {name pins buffer_name} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set inst [$block findInst $name]
-  set output [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
-  set loads 0
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      incr loads
-    }
-  }
-  if {$loads == [llength $pins]} {
-    lassign [$inst getLocation] x y
-    set input [clock_input $inst]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [stage_pin $name [[$input getMTerm] getName]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name
-    return ahead
-  }
-  set x_sum 0
-  set y_sum 0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    incr x_sum $x
-    incr y_sum $y
-  }
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
-    -location [list [expr {$x_sum / [llength $pins] / double($dbu)}] [expr {$y_sum / [llength $pins] / double($dbu)}]] \
-    -buffer_name $buffer_name
-  return sinks
 }
 
 # repair buffers into the fences of their loads

@@ -166,7 +166,7 @@ set macros [macro_instances $block]
 puts "check_layout: $database, $revision revision"
 
 # utilization: cells without fill, decap and antenna cells, and macros, over the core
-# The target of 52% binds the final layout within one point, so only a figure above 53% fails.
+# The target of 52% binds the final layout within one point either way.
 if {[catch {
   set cell_area 0.0
   set macro_area 0.0
@@ -191,10 +191,10 @@ if {[catch {
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   detail [format "utilization: %d cells %.0f um2, %d macros %.0f um2, core %.0f um2, %.1f%% against 52%%" \
     $cells $cell_area [llength $macros] $macro_area $core_area $utilization]
-  result utilization [format %.1f%% $utilization] <=53.0% [expr {$utilization <= 53.0}]
+  result utilization [format %.1f%% $utilization] 51.0-53.0% [expr {$utilization >= 51.0 && $utilization <= 53.0}]
 } message]} {
   detail "utilization: $message"
-  result utilization error <=53.0% 0
+  result utilization error 51.0-53.0% 0
 }
 
 # outline: 3:2, longer west to east
