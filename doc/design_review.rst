@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row gives the case that failed, its severity, what was changed, and the bench run or flow run that covers it. Rows R1 to R12 come from the first round. Rows S1 to S5 come from a second reading of the plan against the requirements. Rows P1 to P3 were found in the first routed pass. Rows E1 to E5 come from a review of the interface ECO and the base revision's closure against the records of the second full pass.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row gives the case that failed, its severity, what was changed, and the bench run or flow run that covers it. Rows R1 to R12 come from the first round. Rows S1 to S5 come from a second reading of the plan against the requirements. Rows P1 to P3 were found in the first routed pass. Rows E1 to E5 come from a review of the interface ECO and the base revision's closure against the records of the second full pass. Rows C1 to C5 come from a review of the clock tree rebuild for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - moderate
      - Kept, since the late change's targets are the revision's own. The file holds exactly the requirements' figures (pilot input 3.85 ns, tap output 4.07 ns, modes func, the same driver and load), and the integration notes quote it.
      - ``signoff validate`` on the revision's files, and the revision's sign-off timing
+   * - C1
+     - With padding banned and subtrees built below a scripted trunk, nothing balances the gated branches, and in shift every gate opens, so the offsets reach the chain links as hold buffers.
+     - serious
+     - Every gate's net is a subtree of its own, and every subtree hangs on the rung of its group's ladder that matches its own latency, through an entry buffer (``doc/plan.rst``, Clock tree). The rungs and entries are the planned matching cells.
+     - The layout check's skew at both corners on the tree stage and the routed base, and hold in shift at the fast corner. So far only the tree stage and global route were run: 0.398 and 0.194 ns at the tree stage, 0.452 and 0.188 ns at global route (``runs/clock_plan_tree.rst``). Not yet covered on a routed base.
+   * - C2
+     - A locked goal on total power that the rebuild misses would stand as pending and block the release.
+     - serious
+     - No power goal in the locked limits. The 1.1 power figures are the project's own targets, taken from the sign-off's power figure and a power report by group (``scripts/power_groups.py``).
+     - The sign-off's ``power_mw`` and the power by group for 1.0 (``runs/clock_release_1_0.rst``: 34.9 mW clock of 101.5 mW). Not yet measured for 1.1, since no tree of 1.1 was routed.
+   * - C3
+     - ``make signoff`` builds no views, and the integration notes would give the chip 1.0's clock insertion.
+     - serious
+     - ``make views`` for both revisions from the release run's databases, and the integration notes renewed for 1.1.
+     - Not yet covered: release 1.1 has not been built.
+   * - C4
+     - The layout check failed utilization only above 53%, so a rebuild landing below 51% would pass unreported.
+     - serious
+     - The layout check fails below 51.0% as well (``scripts/check_layout.tcl``). With every buffer and delay cell removed from release 1.0's final database (``tests/cases/low_utilization.tcl``), it reports 47.7% and fails.
+     - The layout check on both revisions' final layouts. Seen to fail on the bad input; not yet run on a 1.1 layout.
+   * - C5
+     - The tree is judged at the tree stage and at global route, which read optimistic, and may be frozen only at 0.55 ns or less.
+     - serious
+     - Acceptance at global route at 0.33 ns or less (0.40 ns less the 0.069 ns measured on release 1.0's pins under no crossing net), named entry resizes in the base's ECO rounds only, and no revision on a base above 0.55 ns.
+     - Skew at global route and after extraction in the record of each pass. The first build was judged at global route and not accepted (``runs/clock_plan_tree.rst``).

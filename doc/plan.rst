@@ -308,18 +308,36 @@ Static IR drop must stay within 3% of the supply on each rail, fed at the TopMet
 Clock tree
 ----------
 
-Each clock has one tree from its pin at the south edge. Insertion delay is at most 3.0 ns and skew at most 0.6 ns over all registers and macro clock pins, in both revisions. Leaf fanout stays within the library's limit of 8, on clock nets as well as on data nets.
+Each clock has one tree from its pin at the south edge. Insertion delay is at most 3.0 ns and skew at most 0.6 ns over all registers and macro clock pins, in both revisions. The project's own aim for release 1.1 is 2.5 ns of insertion and 0.40 ns of skew at the slow corner (0.30 ns at the fast one). Leaf fanout stays within the library's limit of 8, on clock nets as well as on data nets.
 
-A buf_16 at each clock pin drives the wire to the tree's root, since the port's own driver (buf_2) is too weak for it. The tree runs on Metal4 and Metal5, whose resistance is about a quarter of Metal2's, with buf_16 repeaters at most 500 um apart and leaf clusters of eight sinks within 60 um. Each clock gate starts a branch of its own, balanced against the ungated branches by the tree builder. Where the builder gives the first buffer under a clock gate more than eight branches, copies of that buffer beside it take the further groups of eight, so that no level is added and the gate drives no extra wire.
+The ``clk`` pin stands at (626.9, 10.7) um, 1,462 um from the centre of the registers. The root is placed at that centre, in the gap between the reciprocal table and bank D (1300, 799 um), so that the trunk reaches every channel through a gap in the macro rows. A buf_16 at the pin drives the wire to it, which costs 0.34 ns at the slow corner (0.17 ns fast) with the root. The root drives one buf_16 tap for each channel (0.82 to 0.84 ns slow, 0.35 ns fast). The trunk nets get twice the width and spacing on Metal4 and Metal5.
 
-The builder makes every buffer a buf_16. A leaf that drives at most eight register clock pins over a few tens of microns becomes a buf_8, at half the area and input load (820 leaves, 17,900 um2, with the worst leaf slew at 105 ps at the slow corner on placement estimates).
+Below the taps every clock pin belongs to exactly one subtree:
 
-The builder balances the gated branches against the free ones coarsely, so a few leaves come out well ahead of the rest. After the build, each clock driver whose earliest register is more than 0.40 ns ahead of the latest one at the slow corner gets a buf_4 (0.14 to 0.17 ns), in rounds. A driver that drives only registers gets it ahead of its input; a branch buffer that also drives other clock cells gets it on its output for its own registers alone, and every padding is judged on the latest pin below the buffer, since a buffer ahead of a branch buffer delays all its leaves (``runs/clock_window.rst``).
+.. list-table::
+   :header-rows: 1
 
-The SRAM clock pins are left out of the build, because the tree builder would balance them against an internal delay of its own and pad the register tree by about 0.9 ns. Each SRAM is then clocked from the ungated tree buffer near it, through a chain of two to four buffers of its own: the first beside the tree buffer, so that the tree net carries no long wire, and the last beside the macro's pin edge, so that ``A_CLK`` sees a sharp edge and needs no later resize. The chain is aimed 0.15 ns ahead of the registers' mean at the slow corner, for hold margin on the SRAM inputs and setup margin on the reads, but never more than 0.40 ns ahead of the latest register. The skew limit of 0.6 ns is thus met with about 0.15 ns left for the difference between placement estimates and the routed tree. After routing, each timing ECO round reads the sign-off's extracted parasitics and sets an aim for the latest pin, at most 2.90 ns. Padding buffers and SRAM chain buffers other than the one beside the macro that stand on the path of a pin later than the aim come out, where every pin below them stays within the window; then each driver whose pins lie more than 0.50 ns below the aim gets as many buf_4 as its gap needs, unless a pin below it would pass the aim. Of the aims that the tail reaches, the one with fewest drivers short of the window and then fewest added cells is taken. The upper tree nets that cross the macro rows make the routed tail about 0.5 ns later than the bulk, so the window is reached by lifting the bulk (``runs/clock_window.rst``). The base revision is frozen only with a skew of 0.55 ns or less at both corners, because the interface ECO may not change the clock tree.
-The measured tree is in ``runs/clock_tree.rst``.
+   * - Subtree
+     - Sinks
+     - Built by
+   * - West, middle and east part of each channel
+     - 7 to 491 registers each
+     - the tree builder, one net each, rooted at a pair of inverters
+   * - Each clock gate (``bte_clock_gate``, 69 on ``clk``)
+     - 8 to 1,084 registers
+     - the tree builder, with a buf_8 beside the gate
+   * - Each fence (pass-through stages, pilot, steering, tap, 11 read strips)
+     - 6 to 194 registers
+     - bisection into groups of eight, a buf_8 at each group's centre
+   * - Each SRAM clock pin
+     - 1
+     - a buf_8 beside the pin edge
 
-Clock buffers join no fence by default, so legalization pushed the leaves of fenced registers out of their fences: in the closing run the west pass-through stage's leaves stood up to 250 um from their registers, which arrived 0.5 ns late with 208 ps of clock slew (``runs/third_pass.rst``). The tree stage therefore puts every clock buffer whose loads all lie in one fence into that fence before legalization (with a majority instead of all, an upper buffer crossed a macro row to join a read strip). On the same run the routed tree reached 2.10 to 3.11 ns against 2.10 to 2.58 ns estimated at placement, so the tree stage's estimates do not bound the routed spread; global-route parasitics showed the tail within about 0.2 ns, and branches are judged there.
+No subtree spans a macro row, and the fenced trees stay inside their fences. The two largest subtrees, the trainer's ``pipe_gate`` and ``ring_gate`` (1.21 and 1.18 ns of their own at the slow corner), hang on the training tap. Every other subtree is matched to them: the subtrees of a channel are grouped by place, at most six to a group, and each group gets a buf_16 from its tap at the group's centre, a ladder of buf_4 rungs beside it (0.12 ns a rung at the slow corner, 0.06 ns fast), and a buf_8 entry for each subtree on the rung that brings the subtree's mean arrival nearest the aim. A gate is thus matched by its rung and entry, and the rung and entry cells are the planned matching cells. The SRAM clock pins are aimed 0.15 ns ahead of the registers, for hold margin on their inputs, and no register is given useful skew. Scan shift opens every gate, so the same offsets reach the chain links, which are repaired for hold in shift with scan enable free.
+
+No cell is added to meet skew after the tree stage. The base's ECO rounds may resize an entry by one step when its subtree's routed mean lies more than 60 ps from the middle, and print each resize. The revision's tree stays frozen. The tree is accepted at global route only with a skew of at most 0.33 ns at the slow corner, which is 0.40 ns less the 0.069 ns by which release 1.0's pins under no macro-crossing net were routed later than global route estimated them (``runs/clock_release_1_0.rst``). The base is frozen for the revision only with a routed, extracted skew of 0.55 ns or less at both corners.
+
+The first build of this tree met the insertion aim at global route (2.220 ns late) but not the skew (0.452 ns slow, 0.188 ns fast), because the ladders are matched on placement estimates that global route does not bear out (``runs/clock_plan_tree.rst``). The small ``pclk`` tree is built by the tree builder from a buf_16 at its pin, and the test-mode clock path is the same tree with the gates held open.
 
 Interface ECO
 -------------

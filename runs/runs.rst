@@ -316,3 +316,33 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0
      - 52.6%
      - release_pass.rst, paths_eco.rst
+   * - clock tree by plan, tree stage (six builds)
+     - 60ca6e4
+     - tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - skew 0.363 ns slow, 0.191 ns fast (midway)
+     - clock_plan_tree.rst
+   * - clock tree by plan, four builds to global route
+     - 60ca6e4 (earlier trees)
+     - global route, stopped (GRT-0232)
+     - 
+     - 
+     - -0.72
+     - 
+     - 
+     - 
+     - clock_plan_tree.rst
+   * - clock tree by plan, fences by bisection, global route
+     - 60ca6e4 (with dummy loads)
+     - global route
+     - +0.060
+     - 0
+     - +0.023
+     - 0
+     - 
+     - skew 0.452 ns slow, 0.188 ns fast (late); not accepted
+     - clock_plan_tree.rst

@@ -1,0 +1,112 @@
+Clock tree by plan, first attempt
+=================================
+
+Release 1.0's tree is the tree builder's stock tree, padded after the fact (``clock_release_1_0.rst``). The tree stage
+of 60ca6e4 (``flow/cts.tcl``) builds it by plan instead:
+
+- Every register of ``clk`` belongs to one subtree: its fence (pass-through stages, pilot, steering, tap, the read
+  strips), or else the west, middle or east part of its channel (tracking, spine, training). Every clock gate starts a
+  subtree of its own, and every SRAM clock pin is a subtree of one, a buf_8 beside the pin edge.
+- Channel parts and gated nets are built by the tree builder, one net each (``-clk_nets``), with no dummy loads. It
+  skips a net that a buffer drives, so a channel part's root is a pair of inverters. Fenced registers get a tree by
+  bisection, every buffer at its group's centre.
+- A buf_16 at the pin drives 1,462 um to the root at the registers' centre (1300, 799 um, in the gap between the
+  reciprocal table and bank D), which drives one tap for each channel. The two largest subtrees (the trainer's
+  ``pipe_gate`` and ``ring_gate``, 1.21 and 1.18 ns of their own at the slow corner) hang on the training tap. The other
+  subtrees are grouped by place, at most six to a group, with a buf_16 from the tap at the group's centre, a ladder
+  of buf_4 rungs beside it (0.12 ns a rung at the slow corner) and a buf_8 entry for each subtree on the rung that
+  brings its mean arrival nearest the aim. The entries keep a move from changing the other subtrees' arrivals.
+- No padding is added in the tree stage or the ECO rounds. The ECO rounds may resize an entry one step (buf_4, buf_8,
+  buf_16) when its subtree lies more than 60 ps from the middle, and print each resize.
+
+Tree stage
+----------
+
+Each row is the tree stage on release 1.0's reset-stage database (placement estimates, arrivals midway between early
+and late as the flow prints them; the layout check reads the late arrival, about 0.1 ns later and 0.02 ns wider).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Slow (ns)
+     - Skew slow
+     - Fast (ns)
+     - Skew fast
+   * - Release 1.0, stock tree with padding
+     - 2.066 to 2.525
+     - 0.459
+     - 0.937 to 1.182
+     - 0.245
+   * - One ladder per channel, fans at the tap
+     - 1.824 to 2.321
+     - 0.497
+     - 0.850 to 1.085
+     - 0.235
+   * - Ladders per group with entries, SRAMs as subtrees
+     - 2.200 to 2.606
+     - 0.406
+     - 0.994 to 1.203
+     - 0.209
+   * - Largest subtrees on the tap, no trunk repeater, no far-sink buffers
+     - 1.899 to 2.261
+     - 0.362
+     - 0.900 to 1.075
+     - 0.175
+   * - Fenced registers by bisection (with dummy loads)
+     - 1.896 to 2.275
+     - 0.379
+     - 0.898 to 1.083
+     - 0.185
+   * - Same without dummy loads (60ca6e4)
+     - 1.894 to 2.257
+     - 0.363
+     - 0.897 to 1.088
+     - 0.191
+
+With one shared ladder per channel, every regrouping changed the load of the fans that drive the long wires and the
+matching did not settle (subtree means 0.30 ns apart after three passes). Ladders per group with an entry for each
+subtree settle in one or two passes, to means 0.17 to 0.18 ns apart. On the last build, late figures: insertion
+2.388 ns, skew 0.398 ns slow and 0.194 ns fast. The tree has 2,241 cells on ``clk`` (63,549 um2 with 382 dummy loads)
+against 3,106 cells (82,263 um2) at release 1.0's tree stage; the ladders hold 67 rungs.
+
+Global route
+------------
+
+Four builds were taken through repair and the global-route stage. The first four stopped in the stage's incremental
+route after hold repair:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The cause was the tree builder's tree of the west pass-through stage: a leaf net below the capture-A row, with
+0.5 pF and 0.72 ns of wire delay at the fast corner, clocked ``passthrough.west_data[6]`` at 1.84 ns against 0.87 ns
+for its neighbour in the scan chain. Hold on that link missed by 0.72 ns, and its repair buffers crowded the west
+corridor end. Taking the tree builder's non-default rules off did not change it. With the fenced registers built by
+bisection, the build reached the end of the global-route stage with no overflow, setup +0.060 ns and hold +0.023 ns
+(slow and fast, global-route estimates). Hold before repair was -0.821 ns with 105 ns of total, against -2.044 ns and
+711 ns in release 1.0.
+
+Its clock at global route (``scripts/clock_report.tcl``, late arrivals as the layout check reads them):
+
+.. code-block:: text
+
+   slow, late               7447  1.767  1.998  2.220  0.452
+   fast, late               7447  0.804  0.905  0.992  0.188
+
+Insertion is 2.220 ns. The skew of 0.452 ns misses the acceptance bound: release 1.0's pins under no macro-crossing
+net were routed at most 0.069 ns later than global route estimated them (``clock_release_1_0.rst``), so a tree is
+accepted at global route only at 0.33 ns or less at the slow corner. Two clock nets still cross a macro at the tree
+stage: ``clknet_entry_23`` across the reciprocal table, and a leaf of the gate ``_246555_`` (sinks from y 610 to
+1,086 um) across the rounded-tap macro. The ECO's entry rule, tried on this database with global-route estimates,
+finds ten or more subtrees more than 60 ps from the middle, so the placement estimates that the ladders are matched on
+do not hold at global route.
+
+Not done
+--------
+
+The tree was not accepted, so nothing was routed, extracted or signed off with it, and no power figure exists for it.
+A make signoff in a fresh clone of 60ca6e4 was started and stopped during synthesis. The next step is to match the
+ladders again on global-route estimates inside the global-route stage, before repair, and to judge that tree at
+global route.

@@ -47,6 +47,10 @@ The interface ECO revision (`signoff/bte_eco.toml`), built by `make revision` in
 
 ## Status
 
+Release 1.0 (tag `release-1.0`, commit 9562e89) is the signed-off release, and every figure in the tables above is from it. A `make signoff` of release 1.0 in a fresh clone at fdd9928, with an empty build folder, an empty `HOME` and eight threads, was reported to take 177 minutes and end `signoff: 9 passed, 0 failed`, with the README's figures; its log is not kept here.
+
+Work towards release 1.1 is under way on main and is not signed off. Since 60ca6e4 the tree stage builds the clock tree by plan (`doc/plan.rst`, Clock tree): a subtree for each channel part, fence, clock gate and SRAM, a trunk from a root at the registers' centre, and ladders of rung and entry buffers that match every subtree's arrival, with no padding in the tree stage or the ECO rounds. Its first build met the insertion aim at global route (2.220 ns) but not the skew (0.452 ns slow, 0.188 ns fast, against an acceptance bound of 0.33 ns), so it was not routed (`runs/clock_plan_tree.rst`). A build from main therefore gives a tree that has not been signed off; use the tag for integration. The layout check now also fails utilization below 51.0%, seen on a database with its buffers removed. Release 1.0's tree is measured stage by stage in `runs/clock_release_1_0.rst` (`scripts/clock_report_run.tcl`, `scripts/power_groups.py`): 34.9 mW of its 101.5 mW is the clock, and its routed tail came from 29 clock nets that cross macro rows.
+
 Both revisions are signed off from one run. `make signoff` in a fresh clone at 9562e89 rebuilt the base from synthesis, built the interface ECO revision on the base's final database, and gave SIGNOFF PASS bte (28 checks) and SIGNOFF PASS bte_eco (29 checks), with the project's scan-shift, four-state and layout checks passing on each (`signoff: 9 passed, 0 failed`). Every database of that run equals the fourth pass's (`runs/fourth_pass.rst`, same MD5), where the causes of the last misses were fixed: the clock tree's padding and the ECO's clock aim (`runs/clock_window.rst`), test-mode hold at the repair margin, repair buffers in their loads' fences, and the revision's tap stage (no repair on the frozen tree, and the old route's antenna diodes removed). `signoff/pending` is empty.
 
 Release 1.0 is tagged `release-1.0` at 9562e89. `signoff run --release` in the same clone gave SIGNOFF PASS bte (29 checks) and SIGNOFF PASS bte_eco (30 checks), the record compared with `runs/signoff.csv` in each, which the run had left unchanged. At a release the sign-off leaves the kit's extra DRC rules out for a design of this size; they ran and passed in the run's own sign-off.
@@ -57,7 +61,7 @@ Open:
 
 - Frame spacing: the 2,100-cycle retrain bound holds only when boresight blocks are at least 1,100 cycles apart. The requirements give no frame spacing, and this stays an open question to the block owner.
 - DRC: the block is delivered without metal fill, which the chip adds at its own level, so the deck's density rules are not run on the block.
-- The routed clock tree's tail (the upper tree nets that cross the macro rows, about 0.5 ns above the bulk) was not rebuilt; skew is met by lifting the bulk with about 1,100 buffers, and the revision inherits that tree.
+- Release 1.0's routed clock tree has a tail from the upper tree nets that cross the macro rows, about 0.5 ns above the bulk; skew is met by lifting the bulk with about 1,100 buffers, and the revision inherits that tree. The planned tree of main removes the crossings but two (an entry wire across the reciprocal table and one gate's leaf across the rounded-tap macro) and is not yet accepted at global route: the ladders are matched on placement estimates, and global route moves ten or more subtrees by more than 60 ps. Release 1.1's targets (skew 0.40/0.30 ns, insertion 2.5 ns, clock power 26 mW, total 93 mW, utilization 51 to 53%) are not yet measured on a routed tree.
 - The views have not been read by a chip-level flow.
 
 Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 65,535 are never reached. Every drop takes a whole block of 64 beats, so the limit needs about 4.5 million cycles once the retrains that still find a slot are counted, and the bench simulates about 37,000 cycles a second. That alone would take about two minutes against the 40 s budget of all twelve runs, which take about 32 s now, and bit 14 alone would add about 15 s. The specification gives no way to preset the counter, so `burst` still stops at 8,254 drops. One control mutant survives (survivor 98: `beam_banks.banks[0].sram.write` stuck at 0 in the read enable `~write` of `rtl/bte_sram_256x64.sv`, line 16). It keeps the read enable of bank L on during writes, so the macro's output takes the written word. By a reading of the beam banks' RTL, which is no proof, no port can see this: the beam banks never grant a monopulse or window read of a bank in a cycle in which it is written, and both readers take the word from the read register two cycles after the grant, one cycle before a write in between could reach that register. No document states what the read enable must do during a write, and the bench does not look inside the design, so there is no check for it. The four-state run sees one steering command and one tap update with zero or unit data. The RTL keeps `STATUS` bit 1 (angle loop busy) set while a terminal waits on a full steering queue; the specification does not say whether that counts as busy, and no check relies on it.
