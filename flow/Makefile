@@ -96,7 +96,7 @@ $(BTE)/4_reset.odb: $(STAMP)/reset
 	$(OPENROAD) -log $(BTE)/logs/4_reset.log flow/reset_tree.tcl
 
 $(STAMP)/cts: $(BTE)/4_reset.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl $(LOAD),threads=$(THREADS))
+	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl flow/clock_match.tcl $(LOAD),threads=$(THREADS))
 
 $(BTE)/5_1_cts.odb: $(STAMP)/cts
 	$(OPENROAD) -log $(BTE)/logs/5_1_cts.log flow/cts.tcl
@@ -114,7 +114,7 @@ $(BTE)/5_test.odb: $(STAMP)/test_hold
 	$(OPENROAD) -log $(BTE)/logs/5_3_test.log flow/test_hold.tcl
 
 $(STAMP)/global_route: $(BTE)/5_test.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/global_route.tcl $(LOAD),threads=$(THREADS))
+	$(call stamp,$(filter-out FORCE,$^) flow/global_route.tcl flow/clock_match.tcl $(LOAD),threads=$(THREADS))
 
 $(BTE)/6_1_grt.odb: $(STAMP)/global_route
 	$(OPENROAD) -log $(BTE)/logs/6_1_grt.log flow/global_route.tcl
@@ -126,7 +126,7 @@ $(BTE)/6_2_route.odb: $(STAMP)/detail_route
 	$(OPENROAD) -log $(BTE)/logs/6_2_route.log flow/detail_route.tcl
 
 $(STAMP)/eco: $(BTE)/6_2_route.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl flow/finish.tcl scripts/eco_verdict.py $(LOAD),threads=$(THREADS))
+	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl flow/clock_match.tcl flow/finish.tcl scripts/eco_verdict.py $(LOAD),threads=$(THREADS))
 
 # ECO rounds on the routed database. Each round repairs on the sign-off's parasitics of the round before, and the
 # rounds stop once the sign-off's electrical and slack checks pass on the latest database, or after three. The

@@ -402,8 +402,9 @@ dict for {name entry} $latency {
 }
 
 # SRAM clock pins
-# Each SRAM is a subtree of its own, a buf_8 beside its pin edge, so that A_CLK sees a sharp edge. It is aimed 0.15 ns
-# ahead of the registers, for hold margin on its inputs and setup margin on its reads.
+# Each SRAM is a subtree of its own, a buf_8 beside its pin edge, so that A_CLK sees a sharp edge. It is aimed
+# clock_sram_lead (flow/clock_match.tcl) ahead of the registers, for hold margin on its inputs and setup margin on its
+# reads.
 proc beside_pin {iterm} {
   set box [$iterm getBBox]
   set macro [[$iterm getInst] getBBox]
@@ -413,7 +414,8 @@ proc beside_pin {iterm} {
   }
   return [list [$box xCenter] [expr {[$macro yMax] + $gap}]]
 }
-set sram_lead 0.15e-9
+source flow/clock_match.tcl
+set sram_lead $::clock_sram_lead
 set sram_subtrees {}
 foreach iterm $sram_clocks {
   set label [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]

@@ -24,57 +24,34 @@ remove_fillers
 global_route -start_incremental
 
 # clock corrections
-# The tree is built by plan and gets no padding here. A subtree whose mean routed arrival lies more than 60 ps from
-# the middle of all subtrees' means gets its entry buffer one size stronger or weaker, which moves it by about 40 ps
-# and adds no cell. Each resize is printed with its reason.
+# The tree is built by plan and gets no padding here. A subtree whose middle (late arrivals at the slow corner, as the
+# layout check reads them) lies more than 60 ps from the aim of the global-route stage's matching gets its entry buffer
+# one size stronger or weaker, which moves it by about 40 ps and adds no cell. Each resize is printed with its reason.
+source flow/clock_match.tcl
 set_propagated_clock [all_clocks]
-set below {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  while {1} {
-    if {[$net getFirstOutput] eq "NULL"} {
-      set driver ""
-      break
-    }
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match clkbuf_entry_* [$driver getName]]} {
-      break
-    }
-    set input [clock_input $driver]
-    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
-      set driver ""
-      break
-    }
-    set net [$input getNet]
-  }
-  if {$driver ne "" && [string match clkbuf_entry_* [$driver getName]]} {
-    dict lappend below [$driver getName] [dict get $corners slow]
-  }
-}
-if {[dict size $below] == 0} {
+set spans [clock_match_spans]
+clock_match_print eco_clock_$round $spans
+if {[llength [lsearch -all -glob [dict keys $spans] clkbuf_entry_*]] == 0} {
   error "eco: no subtree entry buffers on the clock tree"
 }
-set means {}
-dict for {name values} $below {
-  dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-set values [lsort -real [dict values $means]]
-set middle [expr {([lindex $values 0] + [lindex $values end]) / 2}]
+set aim [clock_match_aim $spans]
 set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set rewired {}
-dict for {name mean} $means {
-  if {abs($mean - $middle) <= 0.06e-9} {
+dict for {name span} $spans {
+  lassign $span count early mean late
+  set middle [expr {($early + $late) / 2}]
+  if {![string match clkbuf_entry_* $name] || abs($middle - $aim) <= 0.06e-9} {
     continue
   }
   set inst [$block findInst $name]
   set size [lsearch $sizes [[$inst getMaster] getName]]
-  set next [expr {$mean > $middle ? $size + 1 : $size - 1}]
+  set next [expr {$middle > $aim ? $size + 1 : $size - 1}]
   if {$next < 0 || $next >= [llength $sizes]} {
     continue
   }
   $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $next]]
-  puts [format "eco: %s to %s, its subtree at %.3f ns against a middle of %.3f ns" $name [lindex $sizes $next] \
-    [expr {$mean * 1e9}] [expr {$middle * 1e9}]]
+  puts [format "eco: %s to %s, its subtree's middle at %.3f ns against an aim of %.3f ns" $name [lindex $sizes $next] \
+    [expr {$middle * 1e9}] [expr {$aim * 1e9}]]
 }
 
 # long nets on extracted loads

@@ -15,6 +15,17 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/6_1_congestion.rpt -verbose
 puts [format "runtime: global route %d s" [expr {[clock seconds] - $start}]]
 
+# clock matching on global-route estimates
+# Global routing moved many subtrees' arrivals 0.1 to 0.25 ns from where placement estimates had matched them, since
+# the wires from the ladders to the subtrees detour. Each entry moves again to the rung that brings its subtree's
+# middle nearest the middle of the two gated subtrees on the training tap, and may take one size stronger or weaker,
+# in up to four passes, each with its wires routed again; after the first, only subtrees more than 40 ps off move.
+# A pass can end further apart than the one before (0.285 then 0.349 ns in runs/clock_plan_tree.rst), so the best
+# state is kept. Unused rungs are then taken out.
+source flow/clock_match.tcl
+set_propagated_clock [all_clocks]
+clock_match_run 4
+
 # repair on global-route parasitics
 estimate_parasitics -global_routing
 report_stage 6_1_before
