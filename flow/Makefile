@@ -114,10 +114,12 @@ $(BTE)/5_test.odb: $(STAMP)/test_hold
 	$(OPENROAD) -log $(BTE)/logs/5_3_test.log flow/test_hold.tcl
 
 $(STAMP)/global_route: $(BTE)/5_test.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/global_route.tcl flow/clock_match.tcl $(LOAD),threads=$(THREADS))
+	$(call stamp,$(filter-out FORCE,$^) flow/global_route.tcl flow/clock_match.tcl flow/global_repair.tcl $(LOAD),threads=$(THREADS))
 
+# two sessions: global route and clock matching, then repair from the written database
 $(BTE)/6_1_grt.odb: $(STAMP)/global_route
 	$(OPENROAD) -log $(BTE)/logs/6_1_grt.log flow/global_route.tcl
+	$(OPENROAD) -log $(BTE)/logs/6_1_repair.log flow/global_repair.tcl
 
 $(STAMP)/detail_route: $(BTE)/6_1_grt.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/detail_route.tcl $(LOAD),threads=$(THREADS))

@@ -26,41 +26,7 @@ source flow/clock_match.tcl
 set_propagated_clock [all_clocks]
 clock_match_run 4
 
-# repair on global-route parasitics
-estimate_parasitics -global_routing
-report_stage 6_1_before
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-join_fences
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.08 -setup_margin 0.0 -verbose
-global_route -start_incremental
-join_fences
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_timing.rpt
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-
-# antennas
-repair_antennas -iterations 5 -ratio_margin 20
-
-# electrical repair once more, for the load that timing repair and the diodes added
-# The margins cover the difference between global-route estimates and extraction, which left two nets 7% over their
-# slew limit.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-join_fences
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_final.rpt
-check_placement -verbose -report_file_name $reports/6_1_grt_check.rpt
-global_connect
-check_antennas -report_file $reports/6_1_antennas.rpt
-puts [format "runtime: global route with repair %d s" [expr {[clock seconds] - $start}]]
-
-estimate_parasitics -global_routing
-report_stage 6_1_grt
-write_guides $::env(BTE_BUILD)/6_1_grt.guide
-write_db $::env(BTE_BUILD)/6_1_grt.odb
+# The matching's netlist edits leave the parasitics estimator of this session inconsistent: repair_design then stops
+# with EST-0104, with or without the unused rungs taken out. A database written here and read by a new session
+# (flow/global_repair.tcl) keeps the global routes and repairs cleanly.
+write_db $::env(BTE_BUILD)/6_0_match.odb
