@@ -3,13 +3,22 @@ set stage_input 6_0_match.odb
 source flow/load.tcl
 
 # the global-route stage's second session, after the clock matching of flow/global_route.tcl
-if {![grt::have_routes]} {
-  error "global_repair: 6_0_match.odb holds no global routes"
-}
 set start [clock seconds]
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# global route again
+# Incremental routes in a session that read its routes from the database removed no overflow: the last one, after
+# antenna repair, stopped with GRT-0116, where the same repairs after a global route in the session had routed clean.
+# The matched netlist is therefore routed again in full, and its clock read once more.
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/6_1_congestion.rpt -verbose
+puts [format "runtime: global route %d s" [expr {[clock seconds] - $start}]]
+source flow/clock_match.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+clock_match_print clock_routed [clock_match_spans]
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing

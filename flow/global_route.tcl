@@ -27,6 +27,6 @@ set_propagated_clock [all_clocks]
 clock_match_run 4
 
 # The matching's netlist edits leave the parasitics estimator of this session inconsistent: repair_design then stops
-# with EST-0104, with or without the unused rungs taken out. A database written here and read by a new session
-# (flow/global_repair.tcl) keeps the global routes and repairs cleanly.
+# with EST-0104, with or without the unused rungs taken out. A database written here is routed again and repaired by a
+# new session (flow/global_repair.tcl).
 write_db $::env(BTE_BUILD)/6_0_match.odb
