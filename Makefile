@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all cases bench bench-signoff early floorplan-check ci signoff clean
+.PHONY: all cases bench bench-signoff early floorplan-check ci signoff clean clock-picture
 
 all: place
 
@@ -27,6 +27,11 @@ floorplan-check: place
 
 ci:
 	scripts/ci.sh
+
+# the clock tree's routed nets alone, from the base's final database (runs/clock_tree_1_1.png)
+clock-picture:
+	QT_QPA_PLATFORM=offscreen CLOCK_PICTURE_DB=$(BUILD)/bte/6_final.odb CLOCK_PICTURE_PNG=$(BUILD)/bte/clock_tree.png \
+	  openroad -exit -no_init scripts/clock_picture.tcl
 
 signoff:
 	scripts/signoff.sh

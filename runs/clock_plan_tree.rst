@@ -103,6 +103,87 @@ stage: ``clknet_entry_23`` across the reciprocal table, and a leaf of the gate `
 finds ten or more subtrees more than 60 ps from the middle, so the placement estimates that the ladders are matched on
 do not hold at global route.
 
+Second attempt: matching at global route
+----------------------------------------
+
+``flow/clock_match.tcl`` (fd243da) matches the subtrees again inside the global-route stage, after the first global
+route and before any repair. A subtree is what one entry drives, or a gate hung straight on a tap. Its earliest,
+mean and latest arrival are the late arrivals at the slow corner on global-route estimates, the SRAM pins counted
+later by their lead. The aim is the middle of the two gated subtrees on the training tap. Each entry moves to the rung
+that brings its subtree's middle nearest the aim (rungs are added at a ladder's foot where needed), and an entry still
+more than 25 ps off takes one size stronger or weaker. The changed wires are routed again after each pass, and after
+the first pass only subtrees more than 40 ps off move. Skew below is over every register and SRAM clock pin, late
+arrivals at the slow corner, as the layout check reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Before
+     - After each pass
+     - Kept
+   * - ``clock_match`` in a session on the first attempt's global-route database (w5)
+     - first attempt, SRAM lead 0.15 ns
+     - 0.452
+     - 0.314, 0.340, 0.286 (subtrees, SRAMs counted 0.15 ns later)
+     - last pass; the SRAM pins, 0.15 ns early, then lay below every register
+   * - Global-route stage, first version (w6)
+     - first attempt
+     - 0.446
+     - stopped: ``STA-2151 Unknown rise/fall edge ''`` at a rung output, which has no active edge of its own
+     - 
+   * - Tree stage and global-route stage (w7)
+     - SRAM lead 0.10 ns
+     - 0.414
+     - 0.310, 0.285, 0.349
+     - last pass, 0.349
+   * - ``clock_match_run`` on the first attempt's global-route database
+     - first attempt, lead 0.10 ns
+     - 0.452
+     - 0.305, 0.306, 0.371, 0.344
+     - pass 0, 0.303 after the unused rungs were taken out
+   * - Tree stage and global-route stage of fd243da (w8, six threads)
+     - SRAM lead 0.10 ns
+     - 0.414
+     - 0.310, 0.285, 0.346, 0.377
+     - pass 1, 0.292 after the unused rungs were taken out
+
+A pass can end further apart than the one before: entries share their rung's net, so a resize to buf_16 loads the rung
+and moves its neighbours, and a wire routed again can take another way. In w7, the 387-pin subtree of
+``clkbuf_entry_52`` went from 1.865 to 2.020 ns to 1.933 to 2.087 ns in the third pass, when it and two neighbours on
+its ladder were resized. The stage therefore keeps the state with the least skew and restores it. With the lead at
+0.15 ns, the eleven SRAM pins were the earliest pins of the block; at 0.10 ns they lie within the registers' spread.
+
+Two stops followed in the repair after the matching (w8). In the same session, ``repair_design`` stopped at once with
+``[ERROR EST-0104] inconsistent parasitics state``; sessions on the first attempt's database showed the same with or
+without the unused rungs taken out, and none after plain incremental routes, so the matching's netlist edits are the
+cause. A database written after the matching and read by a new session repaired cleanly, so the stage became two
+sessions (f61fa33). Its repair then ended in ``[ERROR GRT-0116] Global routing finished with congestion`` at the last
+incremental route, after antenna repair: incremental routes on routes read from the database ran no extra iterations
+to remove overflow. The repair session now routes the matched netlist again in full before it repairs (8704655),
+which is the order in which the first attempt's repairs had routed clean.
+
+With the netlist routed again in full, the repair session of w8 read 0.297 ns before any repair (1.734 to 2.031 ns)
+and ended the stage with no overflow, setup -0.027 ns and hold +0.080 ns at the slow corner, and hold +0.070 ns at the
+fast corner (global-route estimates). Hold before repair was -0.160 ns with 0.77 ns of total (-2.044 ns and 711 ns in
+release 1.0), and hold repair added 147 buffers. ``scripts/clock_report_run.tcl`` on that stage's database:
+
+.. code-block:: text
+
+   overall (ns)             pins    min   mean    max   skew
+   slow, late               7447  1.734  1.912  2.028  0.293
+   fast, late               7447  0.778  0.867  0.939  0.160
+   clock_report: 2 clock nets of clk cross a macro
+
+The clock network of ``clk`` has 1,836 cells there (294 buf_16, 1,379 buf_8, 76 buf_4), 50,386 um2 with ``pclk``,
+against 3,106 cells at release 1.0's tree stage. The two crossing nets are those of the first attempt.
+
+The tree is accepted at global route: 0.293 ns at the slow corner and 0.160 ns at the fast corner against the bound of
+0.33 ns, with an insertion delay of 2.028 ns. The subtrees with the widest spread of their own set the rest: the tree builder's nets of the 491-pin
+tracking middle part (1.847 to 2.026 ns) and the 387-pin tracking west part (1.863 to 2.018 ns), and ``ring_gate``
+(1.774 to 1.975 ns).
+
 Not done
 --------
 
