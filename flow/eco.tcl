@@ -54,6 +54,20 @@ dict for {name span} $spans {
     [expr {$middle * 1e9}] [expr {$aim * 1e9}]]
 }
 
+# trunk wires
+# The trunk's nets carry a non-default rule (twice the width and spacing on Metal4 and Metal5). The first ECO round of
+# the first build with it left two of them open after its incremental routing (clknet_trunk_port and
+# clknet_tap_spine: no or partial parasitics in the next round's extraction, then DRT-0206 in that round's routing),
+# though neither net had a pin changed or moved. The rounds therefore take the rule off those nets and route them
+# again with the default width, once, in the first round that finds the rule on them.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    puts "eco: [$net getName] routed again without its non-default rule [[$net getNonDefaultRule] getName]"
+    $net setNonDefaultRule NULL
+    lappend rewired $net
+  }
+}
+
 # long nets on extracted loads
 # The resizer sizes its buffers by estimated wires, which miss the detours that routing takes around the macro rows:
 # one 314 um trainer net was routed over about 1.2 mm and loaded 0.22 pF. A buf_8 beside the driver of each signal net

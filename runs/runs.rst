@@ -346,3 +346,33 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 
      - skew 0.452 ns slow, 0.188 ns fast (late); not accepted
      - clock_plan_tree.rst
+   * - clock matching at global route, first version (w6)
+     - fd243da (earlier script)
+     - global route, stopped (STA-2151)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_plan_tree.rst
+   * - clock matching at global route, SRAM lead 0.10 ns, no state kept (w7)
+     - fd243da (earlier script)
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - skew 0.414 ns before matching, 0.349 ns after (slow, late)
+     - clock_plan_tree.rst
+   * - clock matching at global route, best state kept (w8)
+     - fd243da, f61fa33, 8704655
+     - global route
+     - -0.027
+     - -0.043
+     - +0.070
+     - 0
+     - 
+     - skew 0.293 ns slow, 0.160 ns fast, insertion 2.028 ns (late); accepted; 147 hold buffers
+     - clock_plan_tree.rst

@@ -1,9 +1,10 @@
 import json
 import sys
 
-# An ECO round is done when the sign-off's electrical and slack checks have no failing item. Items that only
-# report a pending row are not counted, since the list is renewed after the closing run.
-checks = ["electrical", "slack"]
+# An ECO round is done when the sign-off's parasitics, electrical and slack checks have no failing item. Items that
+# only report a pending row are not counted, since the list is renewed after the closing run. The parasitics check
+# fails on a net left open, which a round's incremental routing once did to two trunk nets.
+checks = ["parasitics", "electrical", "slack"]
 report_path = sys.argv[1]
 try:
     with open(report_path) as report_file:
