@@ -54,12 +54,14 @@ dict for {name span} $spans {
     [expr {$middle * 1e9}] [expr {$aim * 1e9}]]
 }
 
-# trunk wires
-# The trunk's nets carry a non-default rule (twice the width and spacing on Metal4 and Metal5). The first ECO round of
-# the first build with it left two of them open after its incremental routing (clknet_trunk_port and
-# clknet_tap_spine: no or partial parasitics in the next round's extraction, then DRT-0206 in that round's routing),
-# though neither net had a pin changed or moved. The rounds therefore take the rule off those nets and route them
-# again with the default width, once, in the first round that finds the rule on them.
+# non-default rules
+# The trunk's nets carry a non-default rule of their own (twice the width and spacing on Metal4 and Metal5), and the
+# tree builder gives its upper nets rules of its own (CTS_NDR_*). The first ECO round of the first build with the
+# trunk's rule left two trunk nets open after its incremental routing (clknet_trunk_port and clknet_tap_spine: no or
+# partial parasitics in the next round's extraction, then DRT-0206 in that round's routing), though neither net had a
+# pin changed or moved. The rounds therefore take the rule off every net that carries one, the tree builder's included
+# (240 nets on the first build), and route those nets again with the default width, once, in the first round that
+# finds a rule.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     puts "eco: [$net getName] routed again without its non-default rule [[$net getNonDefaultRule] getName]"

@@ -184,6 +184,46 @@ The tree is accepted at global route: 0.293 ns at the slow corner and 0.160 ns a
 tracking middle part (1.847 to 2.026 ns) and the 387-pin tracking west part (1.863 to 2.018 ns), and ``ring_gate``
 (1.774 to 1.975 ns).
 
+Routed base
+-----------
+
+``make signoff RECORD=1`` in a fresh clone of 8704655 with an empty build folder and an empty ``HOME``, meant as the
+release run of 1.1, built the base from synthesis to detailed routing with the same global-route figures as w8 (the
+clock before repair read 1.734 to 2.031 ns, skew 0.297 ns, at eight threads as at six). The sign-off's extraction of
+the routed database, before any ECO, gives (``scripts/clock_report_run.tcl`` with that SPEF):
+
+.. code-block:: text
+
+   overall (ns)             pins    min   mean    max   skew
+   slow, late               7447  1.751  1.981  2.215  0.464
+   fast, late               7447  0.786  0.902  1.000  0.214
+   clock_report: slow late: insertion 2.215 ns, skew 0.464 ns, earliest capture.capture_a.macro/A_CLK, latest passthrough.west_data[45]$_DFF_P_/CLK
+
+The routed skew is 0.17 ns above the global-route estimate, against the 0.069 ns measured on release 1.0's pins. The
+offset is not uniform: the fenced pass-through and tap registers came out 0.1 to 0.2 ns later than at global route
+(``passthrough_west`` 2.031 to 2.110 ns midway, ``tap`` 2.047 ns, against a mean of 1.886 ns), so that matching on
+global-route estimates leaves them late. The first ECO round resized 24 entries by one step each, as its rule allows.
+
+The run then stopped in the second ECO round:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 172 s
+           fail slow_1p08V_125C: 2 of 82047 loaded nets have no or partial parasitics (unrouted or open?): clknet_trunk_port, clknet_tap_spine
+   Error: clknet_trunk_port 2 pin not visited #guides = 13
+   [ERROR DRT-0206] checkConnectivity error.
+
+The first round's incremental routing had left two of the trunk's nets open, both with the trunk's non-default rule,
+though none of their pins had changed or moved. With the trunk partly unwired, the second round's extraction read
+every subtree about 0.25 ns early (skew 0.425 ns), so its resizes went the wrong way as well. The stage did not
+notice, since a round was judged on the electrical and slack checks alone. Since 670bc13 the rounds take the rule off
+every net that carries one and route those nets again once: its comment names only the trunk's nets, but the tree
+builder's upper nets carry rules of their own, and the first round of the next pass stripped 240 nets (the comment
+was corrected afterwards, with the code unchanged), and a round is final only when the sign-off's parasitics check passes as
+well (``tests/cases/eco_open_net``: ``scripts/eco_verdict.py`` exits 1 on it). The script's ``make signoff`` went on
+from the base's ECO stage in the same clone at 670bc13 (the stamps named only that stage as changed); that pass is not
+from an empty build folder, so it is no release run.
+
 Not done
 --------
 
