@@ -60,7 +60,7 @@ dict for {name span} $spans {
 # trunk's rule left two trunk nets open after its incremental routing (clknet_trunk_port and clknet_tap_spine: no or
 # partial parasitics in the next round's extraction, then DRT-0206 in that round's routing), though neither net had a
 # pin changed or moved. The rounds therefore take the rule off every net that carries one, the tree builder's included
-# (240 nets on the first build), and route those nets again with the default width, once, in the first round that
+# (245 nets on the first build), and route those nets again with the default width, once, in the first round that
 # finds a rule.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {

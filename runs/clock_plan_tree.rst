@@ -218,7 +218,7 @@ though none of their pins had changed or moved. With the trunk partly unwired, t
 every subtree about 0.25 ns early (skew 0.425 ns), so its resizes went the wrong way as well. The stage did not
 notice, since a round was judged on the electrical and slack checks alone. Since 670bc13 the rounds take the rule off
 every net that carries one and route those nets again once: its comment names only the trunk's nets, but the tree
-builder's upper nets carry rules of their own, and the first round of the next pass stripped 240 nets (the comment
+builder's upper nets carry rules of their own, and the first round of the next pass stripped 245 nets (the comment
 was corrected afterwards, with the code unchanged), and a round is final only when the sign-off's parasitics check passes as
 well (``tests/cases/eco_open_net``: ``scripts/eco_verdict.py`` exits 1 on it). The script's ``make signoff`` went on
 from the base's ECO stage in the same clone at 670bc13 (the stamps named only that stage as changed); that pass is not
