@@ -666,6 +666,50 @@ dict for {ladder entry} $ladders {
 }
 puts "trunk: $rung_cells rung buffers kept"
 
+# dangling buffers
+# The tree builder's -repair_clock_nets put repair buffers (wire*, max_length*, load_slew*) on the clock port's net
+# ahead of the subtree roots. The trunk takes every load off that net and the ladders take the roots, which left those
+# buffers with no driver: the sign-off's structure check failed the first routed base on two undriven inputs
+# (wire29885.A, max_length29886.A). Each buffer without a driver is taken out, with its nets when they are left
+# empty, until none is left; the buffers that this leaves undriven go in the next pass. A buffer that has a driver
+# but no load is left, as in release 1.0, since removing those took out two of placement's port buffers as well.
+set removed 0
+while {1} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set driven [expr {$input ne "NULL" && ([$input getFirstOutput] ne "NULL" || [llength [$input getBTerms]] > 0)}]
+    if {!$driven} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    break
+  }
+  foreach inst $found {
+    set nets {}
+    foreach pin {A X} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+    puts "trunk: [$inst getName] taken out, with no driver"
+    odb::dbInst_destroy $inst
+    incr removed
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+puts "trunk: $removed dangling buffers taken out"
+
 # trunk wires
 # The trunk gets twice the width and spacing on Metal4 and Metal5, for a quarter of the coupling and half the
 # resistance of its long nets.

@@ -224,6 +224,74 @@ well (``tests/cases/eco_open_net``: ``scripts/eco_verdict.py`` exits 1 on it). T
 from the base's ECO stage in the same clone at 670bc13 (the stamps named only that stage as changed); that pass is not
 from an empty build folder, so it is no release run.
 
+Working pass at 670bc13
+-----------------------
+
+The base's ECO rounds of the working pass took the non-default rules off 245 nets in the first round and rerouted
+them, and the round's sign-off extraction found no open net. The rounds read (``eco_clock_N`` lines of the ECO logs,
+late arrivals at the slow corner on the sign-off's SPEF of the round's input):
+
+.. code-block:: text
+
+   eco_clock_1: all clock pins, late at the slow corner: 1.751 to 2.215 ns, skew 0.464 ns
+   eco_clock_2: all clock pins, late at the slow corner: 1.754 to 2.260 ns, skew 0.505 ns
+   eco_verdict: 7 items miss in build/bte/eco_round_2/report.json
+   eco_verdict: 0 items miss in build/bte/eco_round_3/report.json
+   eco: final database from 6_3_eco_2
+
+The first round resized 24 entries and the second 2, each by one step, as named in the logs. Taking the rules off
+made the upper nets slower, and the latest subtree, the west pass-through stage (``clkbuf_entry_0``, 194 pins, 2.179
+to 2.260 ns), already had a buf_16 entry, so the rule could not move it further. On the final database with the
+sign-off's SPEF (``scripts/clock_report_run.tcl``):
+
+.. code-block:: text
+
+   overall (ns)             pins    min   mean    max   skew
+   slow, late               7447  1.754  1.992  2.260  0.506
+   fast, late               7447  0.808  0.909  1.021  0.213
+   clock_report: tail at the slow corner, mean 1.897 ns: 85 pins above 2.097 ns, 0 above 2.197 ns
+   clock_report: 2 clock nets of clk cross a macro
+
+By region (slow corner, midway): the fenced pass-through west stage reads 2.075 to 2.152 ns and the tap registers
+2.017 ns, against a mean of 1.897 ns; every other region lies within 1.739 to 2.048 ns. The SRAM pins read 1.670 to
+1.859 ns, so the earliest pin is an SRAM clock (``capture.capture_a``) and the latest a west pass-through register.
+
+Cells (final database): the clock networks hold 1,868 cells (1,836 on ``clk``), 50,408 um2, against 4,302 and
+99,026 um2 in release 1.0: 312 buf_16, 1,379 buf_8, 88 buf_4, 18 inverters and 71 clock gates. Of those, the
+planned matching cells are 18 group buffers, 45 rungs and 103 entries. Outside the clock networks, hold repair holds
+944 delay cells elsewhere and 279 on port nets, and 24 buffers (release 1.0: 1,268, 284 and 24), 19,971 um2 against
+25,530 um2.
+
+Power, typical corner, workload (the sign-off's power run, ``scripts/power_groups.py``; estimates):
+
+.. code-block:: text
+
+   group              cells   internal  switching    leakage      total   share
+   clock               1868     11.768      8.995      0.002     20.765   23.8%
+   sequential          7533     36.938      3.178      0.006     40.122   46.0%
+   combinational     264613      6.876     16.913      0.009     23.798   27.3%
+   macro                 11      2.512      0.002      0.002      2.515    2.9%
+   all               274025     58.093     29.088      0.018     87.200  100.0%
+
+Clock power falls from 34.9 to 20.8 mW and the total from 101.5 to 87.2 mW. The sign-off's slack check passed with
+setup +0.028 ns and hold +0.050 ns over every mode and corner.
+
+The base's sign-off failed ``structure``:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 40 s
+           fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven": max_length29886.A, wire29885.A
+
+The tree builder's ``-repair_clock_nets`` had put repair buffers on the clock port's net ahead of the subtree roots;
+the trunk takes every load off that net, and the ladders take the roots, which left eight buffers without a driver,
+two of them with an input that no net reached at all. The tree stage now takes out each buffer without a driver
+until none is left. A first version that also took out buffers without a load removed two of placement's port
+buffers and was dropped. On release 1.0's reset-stage database the fixed tree stage took out the eight buffers
+(``wire29885``, ``max_length29886`` and six more), and a scan of its output for inputs that no driver or port reaches
+found none, where the working pass's tree-stage database has the two. The fix has not been taken beyond the tree
+stage.
+
 Not done
 --------
 
