@@ -141,17 +141,17 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With padding banned and subtrees built below a scripted trunk, nothing balances the gated branches, and in shift every gate opens, so the offsets reach the chain links as hold buffers.
      - serious
      - Every gate's net is a subtree of its own, and every subtree hangs on the rung of its group's ladder that matches its own latency, through an entry buffer (``doc/plan.rst``, Clock tree). The rungs and entries are the planned matching cells.
-     - The layout check's skew at both corners on the tree stage and the routed base, and hold in shift at the fast corner. So far only the tree stage and global route were run: 0.398 and 0.194 ns at the tree stage, 0.452 and 0.188 ns at global route (``runs/clock_plan_tree.rst``). Not yet covered on a routed base.
+     - The skew at both corners on the tree stage, at global route and on the routed base, and hold in shift at the fast corner. The working pass at 670bc13 (``runs/clock_plan_tree.rst``): 0.293 and 0.160 ns at global route, 0.506 and 0.213 ns on the routed base with the sign-off's SPEF, and the sign-off's slack check passed in every mode and corner, shift included (hold +0.050 ns). The layout check itself has not yet been run on a 1.1 layout, and no release run of 1.1 has passed.
    * - C2
      - A locked goal on total power that the rebuild misses would stand as pending and block the release.
      - serious
      - No power goal in the locked limits. The 1.1 power figures are the project's own targets, taken from the sign-off's power figure and a power report by group (``scripts/power_groups.py``).
-     - The sign-off's ``power_mw`` and the power by group for 1.0 (``runs/clock_release_1_0.rst``: 34.9 mW clock of 101.5 mW). Not yet measured for 1.1, since no tree of 1.1 was routed.
+     - The sign-off's ``power_mw`` and the power by group for 1.0 (``runs/clock_release_1_0.rst``: 34.9 mW clock of 101.5 mW) and for the working pass of 1.1 at 670bc13 (``runs/clock_plan_tree.rst``: 20.8 mW clock of 87.2 mW, estimates). Not yet from a release run.
    * - C3
      - ``make signoff`` builds no views, and the integration notes would give the chip 1.0's clock insertion.
      - serious
      - ``make views`` for both revisions from the release run's databases, and the integration notes renewed for 1.1.
-     - Not yet covered: release 1.1 has not been built.
+     - Not yet covered: release 1.1 has not been released, so no views of it were built.
    * - C4
      - The layout check failed utilization only above 53%, so a rebuild landing below 51% would pass unreported.
      - serious
@@ -161,4 +161,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The tree is judged at the tree stage and at global route, which read optimistic, and may be frozen only at 0.55 ns or less.
      - serious
      - Acceptance at global route at 0.33 ns or less (0.40 ns less the 0.069 ns measured on release 1.0's pins under no crossing net), named entry resizes in the base's ECO rounds only, and no revision on a base above 0.55 ns.
-     - Skew at global route and after extraction in the record of each pass. The first build was judged at global route and not accepted (``runs/clock_plan_tree.rst``).
+     - Skew at global route and after extraction in the record of each pass (``runs/clock_plan_tree.rst``). The first build was judged at global route and not accepted (0.452 ns); the second was accepted (0.293 ns) and routed to 0.464 ns before the ECO rounds and 0.506 ns after them, below 0.55 ns but 0.17 ns above its global-route figure, more than the 0.069 ns offset that the bound assumed.

@@ -259,7 +259,7 @@ By region (slow corner, midway): the fenced pass-through west stage reads 2.075 
 Cells (final database): the clock networks hold 1,868 cells (1,836 on ``clk``), 50,408 um2, against 4,302 and
 99,026 um2 in release 1.0: 312 buf_16, 1,379 buf_8, 88 buf_4, 18 inverters and 71 clock gates. Of those, the
 planned matching cells are 18 group buffers, 45 rungs and 103 entries. Outside the clock networks, hold repair holds
-944 delay cells elsewhere and 279 on port nets, and 24 buffers (release 1.0: 1,268, 284 and 24), 19,971 um2 against
+944 delay cells elsewhere and 279 on port nets, and 24 buffers (release 1.0: 1,268, 284 and 24), 20,156 um2 against
 25,530 um2.
 
 Power, typical corner, workload (the sign-off's power run, ``scripts/power_groups.py``; estimates):
@@ -295,7 +295,11 @@ stage.
 Not done
 --------
 
-The tree was not accepted, so nothing was routed, extracted or signed off with it, and no power figure exists for it.
-A make signoff in a fresh clone of 60ca6e4 was started and stopped during synthesis. The next step is to match the
-ladders again on global-route estimates inside the global-route stage, before repair, and to judge that tree at
-global route.
+No release run of 1.1 has passed. The working pass at 670bc13 is not from an empty build folder, its base's sign-off
+failed ``structure`` as above, and the structure fix has been run through the tree stage only. The skew target of
+0.40 ns at the slow corner is missed on the routed base (0.506 ns; 0.464 ns before the ECO rounds) after three
+attempts: ladders matched on placement estimates (0.452 ns at global route), matched again on global-route estimates
+(0.293 ns at global route, 0.464 ns routed), and the ECO rounds' entry resizes on the sign-off's parasitics (0.506
+ns). What limits it is the offset between global route and the routed, extracted tree, which is 0.1 to 0.2 ns for
+the fenced pass-through and tap subtrees, and the ECO rule, which may only resize an entry by one step. Not done
+either: the views, ``make paths``, the integration notes and the reading of the hold cells on the worst setup paths.

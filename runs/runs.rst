@@ -376,3 +376,33 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 
      - skew 0.293 ns slow, 0.160 ns fast, insertion 2.028 ns (late); accepted; 147 hold buffers
      - clock_plan_tree.rst
+   * - make signoff RECORD=1, fresh clone, meant as the release run of 1.1
+     - 8704655
+     - ECO round 2, stopped (DRT-0206 on two trunk nets left open)
+     - -0.385
+     - -1.149
+     - +0.009
+     - 
+     - 
+     - routed skew 0.464 ns slow, 0.214 ns fast before the ECO (late)
+     - clock_plan_tree.rst
+   * - working pass: the same clone from the ECO stage
+     - 670bc13
+     - sign-off, base SIGNOFF FAIL (structure)
+     - +0.028
+     - 0
+     - +0.050
+     - 0
+     - 
+     - skew 0.506 ns slow, 0.213 ns fast, insertion 2.260 ns; clock 20.8 mW of 87.2 mW
+     - clock_plan_tree.rst
+   * - tree stage with the dangling-buffer fix, on release 1.0's reset-stage database (w9)
+     - 3501318
+     - tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8 buffers without a driver taken out; no undriven input left
+     - clock_plan_tree.rst

@@ -118,7 +118,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off group
 
 The CI sequence was last run through `.ci/run` in a fresh clone of commit 9b97928, with an empty `HOME` and eight threads, and ended `ci: 6 passed, 0 failed` in 11 minutes.
 
-Stages, each saving a database in `build/bte/`: `make synth`, `floorplan`, `pdn`, `place`, `reset`, `cts`, `repair`, `test_hold`, `global_route`, `detail_route`, `eco` and `gds`. A stage runs again when the content of one of its inputs changes. `make cases` regenerates the bench inputs.
+Stages, each saving a database in `build/bte/`: `make synth`, `floorplan`, `pdn`, `place`, `reset`, `cts`, `repair`, `test_hold`, `global_route` (two sessions: global route and clock matching, then repair), `detail_route`, `eco` and `gds`. `make clock-picture` draws the base's routed clock nets alone to `build/bte/clock_tree.png`, and `scripts/clock_report_run.tcl` and `scripts/power_groups.py` report the tree by region, level and cell kind and the power by group. A stage runs again when the content of one of its inputs changes. `make cases` regenerates the bench inputs.
 
 `make paths` writes the ten worst setup and hold endpoints of each mode, and the pilot and tap port slacks, from the final database and the sign-off's parasitics of each revision (`runs/paths_base.rst`, `runs/paths_eco.rst`). `scripts/write_pin_order.tcl` writes both pin order files from the floorplan's pins; the layout check then holds each final layout to its file. Always give make the same `THREADS` (8): the stamps hold the thread count, so another count rebuilds every stage from synthesis.
 
