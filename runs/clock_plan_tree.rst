@@ -292,6 +292,23 @@ buffers and was dropped. On release 1.0's reset-stage database the fixed tree st
 found none, where the working pass's tree-stage database has the two. The fix has not been taken beyond the tree
 stage.
 
+The worst setup paths of the working pass's base, read with ``scripts/path_report.tcl`` (the sessions of ``make
+paths``, run directly on the pass's final database and the sign-off's SPEF, one session a mode and corner):
+
+.. code-block:: text
+
+   # setup, bte_func, slow corner, slow_1p08V_125C.spef
+      0.028  clk  lms.ring[57]$_DFF_P_/Q  lms.rt_wr_data[46]$_SDFF_PN1_/D
+      0.056  clk  monopulse.stage_shift[4][4]$_DFF_P_/Q  angle_loop.err_az[4]$_DFFE_PP_/D
+      0.073  clk  monopulse.stage_shift[4][4]$_DFF_P_/Q  angle_loop.err_az[2]$_DFFE_PP_/D
+   # pilot_inputs worst setup slack 2.678 ns, pil_data[8] to pilot_in.pin_data[8]$_DFF_P_/D
+   # tap_outputs worst setup slack 1.806 ns, tap_data[22]$_DFF_PN0_/Q to tap_data[22]
+
+The ten worst setup paths in func are all between registers, and none passes a hold cell. In capture and shift the
+worst setup paths start at ports, with 19.99 ns of slack or more. The 279 hold delay cells on port nets are therefore
+on none of the worst setup paths; they stay because the fenced pass-through registers arrive 0.1 to 0.2 ns after the
+mean against which the port budgets are set.
+
 Not done
 --------
 
@@ -302,4 +319,4 @@ attempts: ladders matched on placement estimates (0.452 ns at global route), mat
 (0.293 ns at global route, 0.464 ns routed), and the ECO rounds' entry resizes on the sign-off's parasitics (0.506
 ns). What limits it is the offset between global route and the routed, extracted tree, which is 0.1 to 0.2 ns for
 the fenced pass-through and tap subtrees, and the ECO rule, which may only resize an entry by one step. Not done
-either: the views, ``make paths``, the integration notes and the reading of the hold cells on the worst setup paths.
+either: the views, ``make paths`` in the repository's record and the integration notes.

@@ -61,7 +61,7 @@ Release 1.1 rebuilds the clock tree by plan (`doc/plan.rst`, Clock tree) and is 
 | Insertion delay, clk | 2.834 ns slow | 2.5 ns slow | 2.260 ns slow, 1.021 ns fast | same |
 | Padding and delay buffers in the clock network | about 1,100 | none beyond the plan's cells and named corrections | none: 18 group buffers, 45 buf_4 rungs and 103 entries are the plan's matching cells; the ECO rounds resized 26 entries one step each | `clock_report`, ECO logs |
 | Clock-network cells (clk and pclk) | 4,302, 99,026 um2 | | 1,868, 50,408 um2 | `clock_report` |
-| Hold delay cells and buffers | 1,576 (284 delay cells and 23 buffers on port nets) | no port-net hold buffer on the worst setup paths | 1,247 (279 delay cells and 23 buffers on port nets); the worst setup paths not yet read | `clock_report` |
+| Hold delay cells and buffers | 1,576 (284 delay cells and 23 buffers on port nets) | no port-net hold buffer on the worst setup paths | 1,247 (279 delay cells and 23 buffers on port nets); none on the ten worst setup paths of func, which run between registers | `clock_report` |
 | Clock power, typical corner, workload | 34.9 mW | 26 mW | 20.8 mW, an estimate | sign-off `power`, `scripts/power_groups.py` |
 | Total power (`power_mw`) | 101.5 mW | 93 mW | 87.2 mW, an estimate | same |
 | Setup and hold, every mode and corner | +0.050 ns, +0.038 ns | met | +0.028 ns, +0.050 ns | sign-off `slack` |
@@ -82,7 +82,7 @@ Open:
 
 - Frame spacing: the 2,100-cycle retrain bound holds only when boresight blocks are at least 1,100 cycles apart. The requirements give no frame spacing, and this stays an open question to the block owner.
 - DRC: the block is delivered without metal fill, which the chip adds at its own level, so the deck's density rules are not run on the block.
-- Release 1.1 (clock tree by plan) is not released. Open in it: the clock skew target of 0.40 ns at the slow corner (best routed figure 0.464 ns before the ECO rounds and 0.506 ns after them, in the working pass at 670bc13), since the fenced pass-through and tap subtrees come out 0.1 to 0.2 ns later after detailed routing than global route estimates and the ECO rounds may only resize an entry by one step; the structure fix of the tree stage, run through the tree stage only; two clock nets that still cross a macro (an entry wire across the reciprocal table, and a leaf of one gate whose 14 registers lie on both sides of the rounded-tap macro); the hold cells on the pass-through port nets (279 delay cells, against 284 in 1.0), whose place on the worst setup paths has not been read; utilization, views, `make paths`, the revision's figures and the release run.
+- Release 1.1 (clock tree by plan) is not released. Open in it: the clock skew target of 0.40 ns at the slow corner (best routed figure 0.464 ns before the ECO rounds and 0.506 ns after them, in the working pass at 670bc13), since the fenced pass-through and tap subtrees come out 0.1 to 0.2 ns later after detailed routing than global route estimates and the ECO rounds may only resize an entry by one step; the structure fix of the tree stage, run through the tree stage only; two clock nets that still cross a macro (an entry wire across the reciprocal table, and a leaf of one gate whose 14 registers lie on both sides of the rounded-tap macro); the hold cells on the pass-through port nets (279 delay cells, against 284 in 1.0), which lie on none of the worst setup paths but remain because the fenced pass-through registers arrive late; utilization, views, `make paths`, the revision's figures and the release run.
 - The views have not been read by a chip-level flow.
 
 Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 65,535 are never reached. Every drop takes a whole block of 64 beats, so the limit needs about 4.5 million cycles once the retrains that still find a slot are counted, and the bench simulates about 37,000 cycles a second. That alone would take about two minutes against the 40 s budget of all twelve runs, which take about 32 s now, and bit 14 alone would add about 15 s. The specification gives no way to preset the counter, so `burst` still stops at 8,254 drops. One control mutant survives (survivor 98: `beam_banks.banks[0].sram.write` stuck at 0 in the read enable `~write` of `rtl/bte_sram_256x64.sv`, line 16). It keeps the read enable of bank L on during writes, so the macro's output takes the written word. By a reading of the beam banks' RTL, which is no proof, no port can see this: the beam banks never grant a monopulse or window read of a bank in a cycle in which it is written, and both readers take the word from the read register two cycles after the grant, one cycle before a write in between could reach that register. No document states what the read enable must do during a write, and the bench does not look inside the design, so there is no check for it. The four-state run sees one steering command and one tap update with zero or unit data. The RTL keeps `STATUS` bit 1 (angle loop busy) set while a terminal waits on a full steering queue; the specification does not say whether that counts as busy, and no check relies on it.
