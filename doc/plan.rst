@@ -310,7 +310,7 @@ Clock tree
 
 Each clock has one tree from its pin at the south edge. Insertion delay is at most 3.0 ns and skew at most 0.6 ns over all registers and macro clock pins, in both revisions. The project's own aim for release 1.1 is 2.5 ns of insertion and 0.40 ns of skew at the slow corner (0.30 ns at the fast one). Leaf fanout stays within the library's limit of 8, on clock nets as well as on data nets.
 
-The ``clk`` pin stands at (626.9, 10.7) um, 1,462 um from the centre of the registers. The root is placed at that centre, in the gap between the reciprocal table and bank D (1300, 799 um), so that the trunk reaches every channel through a gap in the macro rows. A buf_16 at the pin drives the wire to it, which costs 0.34 ns at the slow corner (0.17 ns fast) with the root. The root drives one buf_16 tap for each channel (0.82 to 0.84 ns slow, 0.35 ns fast). The trunk nets get twice the width and spacing on Metal4 and Metal5.
+The ``clk`` pin stands at (626.9, 10.7) um, 1,462 um from the centre of the registers. The root is placed at that centre, in the gap between the reciprocal table and bank D (1300, 799 um), so that the trunk reaches every channel through a gap in the macro rows. A buf_16 at the pin drives the wire to it, which costs 0.34 ns at the slow corner (0.17 ns fast) with the root. The root drives one buf_16 tap for each channel (0.82 to 0.84 ns slow, 0.35 ns fast). The trunk nets get twice the width and spacing on Metal4 and Metal5 up to detailed routing. The base's first ECO round takes that rule and the tree builder's own rules off and routes those nets again with the default width, since incremental routing once left two trunk nets open (``runs/clock_plan_tree.rst``). The tree builder's repair buffers on the port's net, which the trunk leaves without a driver, are taken out in the tree stage.
 
 Below the taps every clock pin belongs to exactly one subtree:
 
