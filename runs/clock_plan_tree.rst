@@ -276,6 +276,17 @@ Power, typical corner, workload (the sign-off's power run, ``scripts/power_group
 Clock power falls from 34.9 to 20.8 mW and the total from 101.5 to 87.2 mW. The sign-off's slack check passed with
 setup +0.028 ns and hold +0.050 ns over every mode and corner.
 
+The pass ended ``signoff: 7 passed, 2 failed`` after 93 minutes. Both sign-offs failed ``structure`` alone; every
+other check passed, DRC (3,348 s) and LVS included, as did the scan-shift, four-state and layout checks of each
+revision (layout check, base: utilization 51.3%, clk insertion 2.260 and 1.021 ns and skew 0.506 and 0.213 ns at the
+slow and fast corners; revision: 51.2%, skew 0.507 ns slow). The revision, built by ``make revision`` on that base,
+passed ``frozen`` (48 cells removed, none added, moved or resized) with setup +0.056 ns and hold +0.050 ns, and 87.0 mW.
+
+.. code-block:: text
+
+   SIGNOFF FAIL bte (not signed off): 27 passed; failed: structure; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL bte_eco (not signed off): 28 passed; failed: structure; not applicable: lock, rebuilt, levels, faults, record
+
 The base's sign-off failed ``structure``:
 
 .. code-block:: text

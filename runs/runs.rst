@@ -388,13 +388,13 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - clock_plan_tree.rst
    * - working pass: the same clone from the ECO stage
      - 670bc13
-     - sign-off, base SIGNOFF FAIL (structure)
+     - sign-off: SIGNOFF FAIL bte and bte_eco, each on structure alone
      - +0.028
      - 0
      - +0.050
      - 0
      - 
-     - skew 0.506 ns slow, 0.213 ns fast, insertion 2.260 ns; clock 20.8 mW of 87.2 mW
+     - skew 0.506 ns slow, 0.213 ns fast, insertion 2.260 ns; clock 20.8 mW of 87.2 mW; 51.3%
      - clock_plan_tree.rst
    * - tree stage with the dangling-buffer fix, on release 1.0's reset-stage database (w9)
      - 3501318

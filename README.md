@@ -65,12 +65,16 @@ Release 1.1 rebuilds the clock tree by plan (`doc/plan.rst`, Clock tree) and is 
 | Clock power, typical corner, workload | 34.9 mW | 26 mW | 20.8 mW, an estimate | sign-off `power`, `scripts/power_groups.py` |
 | Total power (`power_mw`) | 101.5 mW | 93 mW | 87.2 mW, an estimate | same |
 | Setup and hold, every mode and corner | +0.050 ns, +0.038 ns | met | +0.028 ns, +0.050 ns | sign-off `slack` |
+| Utilization (`check_layout`) | 52.6% | 51.0% to 53.0% | 51.3% | `check_layout` |
+| Sign-off verdict | SIGNOFF PASS bte, bte_eco | SIGNOFF PASS on both | SIGNOFF FAIL bte (27 passed, `structure` failed), SIGNOFF FAIL bte_eco (28 passed, `structure` failed) | working pass at 670bc13 |
+
+The revision of the same pass, built by `make revision` on that base: setup +0.056 ns and hold +0.050 ns, `frozen` and `goals` passed (48 cells removed, none added, moved or resized), utilization 51.2%, clock skew 0.507 ns slow and 0.213 ns fast, insertion 2.260 ns, power 87.0 mW; it fails `structure` on the same two inputs, which it inherits. In that pass every other check of both sign-offs passed, DRC and LVS included, and the project's scan-shift, four-state and layout checks passed on each revision (`signoff: 7 passed, 2 failed`). `runs/signoff.csv` still holds release 1.0's figures.
 
 ## Status
 
 Release 1.0 (tag `release-1.0`, commit 9562e89) is the signed-off release, and every figure in the tables above is from it. A `make signoff` of release 1.0 in a fresh clone at fdd9928, with an empty build folder, an empty `HOME` and eight threads, was reported to take 177 minutes and end `signoff: 9 passed, 0 failed`, with the README's figures; its log is not kept here.
 
-Release 1.1 is not released. Main builds the clock tree by plan: a subtree for each channel part, fence, clock gate and SRAM, a trunk from a root at the registers' centre, and ladders of rung and entry buffers that match every subtree's arrival, with no padding. The ladders are matched at the tree stage on placement estimates and again in the global-route stage on global-route estimates (`flow/clock_match.tcl`), where the tree was accepted at 0.293 ns slow and 0.160 ns fast against the acceptance bound of 0.33 ns (`runs/clock_plan_tree.rst`). A `make signoff RECORD=1` meant as the release run (fresh clone of 8704655, empty build folder, empty `HOME`) stopped in the base's second ECO round, where the first round's incremental routing had left two trunk nets open. With that fixed (670bc13), the pass went on from the ECO stage in the same build folder, so it is a working pass and no release run. Its base meets setup and hold (+0.028 and +0.050 ns), electrical, power and clock-power targets; clock skew at the slow corner (0.506 ns) misses the 1.1 target of 0.40 ns but meets the base's limit of 0.55 ns. The base's sign-off of that pass fails `structure` on two undriven inputs of repair buffers that the tree stage had left without a driver (`wire29885.A`, `max_length29886.A`); the tree stage takes such buffers out since the commit after 670bc13, and that fix has been run through the tree stage only. A build from main therefore gives a layout that has not been signed off; use the tag `release-1.0` for integration.
+Release 1.1 is not released. Main builds the clock tree by plan: a subtree for each channel part, fence, clock gate and SRAM, a trunk from a root at the registers' centre, and ladders of rung and entry buffers that match every subtree's arrival, with no padding. The ladders are matched at the tree stage on placement estimates and again in the global-route stage on global-route estimates (`flow/clock_match.tcl`), where the tree was accepted at 0.293 ns slow and 0.160 ns fast against the acceptance bound of 0.33 ns (`runs/clock_plan_tree.rst`). A `make signoff RECORD=1` meant as the release run (fresh clone of 8704655, empty build folder, empty `HOME`) stopped in the base's second ECO round, where the first round's incremental routing had left two trunk nets open. With that fixed (670bc13), the pass went on from the ECO stage in the same build folder, so it is a working pass and no release run. Its base meets setup and hold (+0.028 and +0.050 ns), electrical, power and clock-power targets; clock skew at the slow corner (0.506 ns) misses the 1.1 target of 0.40 ns but meets the base's limit of 0.55 ns. The base's and the revision's sign-offs of that pass each fail `structure` alone, on two undriven inputs of repair buffers that the tree stage had left without a driver (`wire29885.A`, `max_length29886.A`); the tree stage takes such buffers out since 3501318, and that fix has been run through the tree stage only. A build from main therefore gives a layout that has not been signed off; use the tag `release-1.0` for integration.
 
 Both revisions are signed off from one run. `make signoff` in a fresh clone at 9562e89 rebuilt the base from synthesis, built the interface ECO revision on the base's final database, and gave SIGNOFF PASS bte (28 checks) and SIGNOFF PASS bte_eco (29 checks), with the project's scan-shift, four-state and layout checks passing on each (`signoff: 9 passed, 0 failed`). Every database of that run equals the fourth pass's (`runs/fourth_pass.rst`, same MD5), where the causes of the last misses were fixed: the clock tree's padding and the ECO's clock aim (`runs/clock_window.rst`), test-mode hold at the repair margin, repair buffers in their loads' fences, and the revision's tap stage (no repair on the frozen tree, and the old route's antenna diodes removed). `signoff/pending` is empty.
 
@@ -82,7 +86,7 @@ Open:
 
 - Frame spacing: the 2,100-cycle retrain bound holds only when boresight blocks are at least 1,100 cycles apart. The requirements give no frame spacing, and this stays an open question to the block owner.
 - DRC: the block is delivered without metal fill, which the chip adds at its own level, so the deck's density rules are not run on the block.
-- Release 1.1 (clock tree by plan) is not released. Open in it: the clock skew target of 0.40 ns at the slow corner (best routed figure 0.464 ns before the ECO rounds and 0.506 ns after them, in the working pass at 670bc13), since the fenced pass-through and tap subtrees come out 0.1 to 0.2 ns later after detailed routing than global route estimates and the ECO rounds may only resize an entry by one step; the structure fix of the tree stage, run through the tree stage only; two clock nets that still cross a macro (an entry wire across the reciprocal table, and a leaf of one gate whose 14 registers lie on both sides of the rounded-tap macro); the hold cells on the pass-through port nets (279 delay cells, against 284 in 1.0), which lie on none of the worst setup paths but remain because the fenced pass-through registers arrive late; utilization, views, `make paths`, the revision's figures and the release run.
+- Release 1.1 (clock tree by plan) is not released. Open in it: the clock skew target of 0.40 ns at the slow corner (best routed figure 0.464 ns before the ECO rounds and 0.506 ns after them, in the working pass at 670bc13), since the fenced pass-through and tap subtrees come out 0.1 to 0.2 ns later after detailed routing than global route estimates and the ECO rounds may only resize an entry by one step; the structure fix of the tree stage, run through the tree stage only; two clock nets that still cross a macro (an entry wire across the reciprocal table, and a leaf of one gate whose 14 registers lie on both sides of the rounded-tap macro); the hold cells on the pass-through port nets (279 delay cells, against 284 in 1.0), which lie on none of the worst setup paths but remain because the fenced pass-through registers arrive late; the views, the renewed integration notes, `make paths` in the record, and the release run.
 - The views have not been read by a chip-level flow.
 
 Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 65,535 are never reached. Every drop takes a whole block of 64 beats, so the limit needs about 4.5 million cycles once the retrains that still find a slot are counted, and the bench simulates about 37,000 cycles a second. That alone would take about two minutes against the 40 s budget of all twelve runs, which take about 32 s now, and bit 14 alone would add about 15 s. The specification gives no way to preset the counter, so `burst` still stops at 8,254 drops. One control mutant survives (survivor 98: `beam_banks.banks[0].sram.write` stuck at 0 in the read enable `~write` of `rtl/bte_sram_256x64.sv`, line 16). It keeps the read enable of bank L on during writes, so the macro's output takes the written word. By a reading of the beam banks' RTL, which is no proof, no port can see this: the beam banks never grant a monopulse or window read of a bank in a cycle in which it is written, and both readers take the word from the read register two cycles after the grant, one cycle before a write in between could reach that register. No document states what the read enable must do during a write, and the bench does not look inside the design, so there is no check for it. The four-state run sees one steering command and one tap update with zero or unit data. The RTL keeps `STATUS` bit 1 (angle loop busy) set while a terminal waits on a full steering queue; the specification does not say whether that counts as busy, and no check relies on it.
