@@ -141,7 +141,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With padding banned and subtrees built below a scripted trunk, nothing balances the gated branches, and in shift every gate opens, so the offsets reach the chain links as hold buffers.
      - serious
      - Every gate's net is a subtree of its own, and every subtree hangs on the rung of its group's ladder that matches its own latency, through an entry buffer (``doc/plan.rst``, Clock tree). The rungs and entries are the planned matching cells.
-     - The skew at both corners on the tree stage, at global route and on the routed base, and hold in shift at the fast corner. The working pass at 670bc13 (``runs/clock_plan_tree.rst``): 0.293 and 0.160 ns at global route, 0.506 and 0.213 ns on the routed base with the sign-off's SPEF, and the sign-off's slack check passed in every mode and corner, shift included (hold +0.050 ns). The layout check itself has not yet been run on a 1.1 layout, and no release run of 1.1 has passed.
+     - The skew at both corners on the tree stage, at global route and on the routed base, and hold in shift at the fast corner. The working pass at 670bc13 (``runs/clock_plan_tree.rst``): 0.293 and 0.160 ns at global route, 0.506 and 0.213 ns on the routed base with the sign-off's SPEF, and the sign-off's slack check passed in every mode and corner, shift included (hold +0.050 ns). The layout check on that pass read the same skew (0.506 and 0.213 ns, base). No release run of 1.1 has passed.
    * - C2
      - A locked goal on total power that the rebuild misses would stand as pending and block the release.
      - serious
@@ -156,7 +156,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The layout check failed utilization only above 53%, so a rebuild landing below 51% would pass unreported.
      - serious
      - The layout check fails below 51.0% as well (``scripts/check_layout.tcl``). With every buffer and delay cell removed from release 1.0's final database (``tests/cases/low_utilization.tcl``), it reports 47.7% and fails.
-     - The layout check on both revisions' final layouts. Seen to fail on the bad input; not yet run on a 1.1 layout.
+     - The layout check on both revisions' final layouts. Seen to fail on the bad input; on the working pass of 1.1 at 670bc13 it passed at 51.3% (base) and 51.2% (revision) (``runs/clock_plan_tree.rst``).
    * - C5
      - The tree is judged at the tree stage and at global route, which read optimistic, and may be frozen only at 0.55 ns or less.
      - serious
