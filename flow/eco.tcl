@@ -24,9 +24,14 @@ remove_fillers
 global_route -start_incremental
 
 # clock corrections
-# The tree is built by plan and gets no padding here. A subtree whose middle (late arrivals at the slow corner, as the
-# layout check reads them) lies more than 60 ps from the aim of the global-route stage's matching gets its entry buffer
-# one size stronger or weaker, which moves it by about 40 ps and adds no cell. Each resize is printed with its reason.
+# The tree is built by plan and gets no padding here. The global-route stage's matching works on estimates, and the
+# routed arrivals of some subtrees (the fenced pass-through and tap subtrees) lie 0.1 to 0.2 ns away from them. Each
+# round therefore matches again on the sign-off's parasitics, by the same rule as at global route: a subtree whose
+# middle (late arrivals at the slow corner, as the layout check reads them) lies more than 60 ps from the aim moves
+# its entry buffer to the rung of its ladder that brings it nearest the aim, adding a buf_4 rung at the ladder's foot
+# where needed, and is resized one step where it stays more than 25 ps off. Each move, resize and added rung is printed
+# with its reason (eco_match_N lines), and rungs that no entry uses any more are taken out. The ladder nets whose pins
+# change are routed again.
 source flow/clock_match.tcl
 set_propagated_clock [all_clocks]
 set spans [clock_match_spans]
@@ -35,24 +40,25 @@ if {[llength [lsearch -all -glob [dict keys $spans] clkbuf_entry_*]] == 0} {
   error "eco: no subtree entry buffers on the clock tree"
 }
 set aim [clock_match_aim $spans]
-set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set rewired {}
-dict for {name span} $spans {
-  lassign $span count early mean late
-  set middle [expr {($early + $late) / 2}]
-  if {![string match clkbuf_entry_* $name] || abs($middle - $aim) <= 0.06e-9} {
-    continue
+proc eco_ladder_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clknet_(group|rung)_} [$net getName]]} {
+      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
   }
-  set inst [$block findInst $name]
-  set size [lsearch $sizes [[$inst getMaster] getName]]
-  set next [expr {$middle > $aim ? $size + 1 : $size - 1}]
-  if {$next < 0 || $next >= [llength $sizes]} {
-    continue
-  }
-  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $next]]
-  puts [format "eco: %s to %s, its subtree's middle at %.3f ns against an aim of %.3f ns" $name [lindex $sizes $next] \
-    [expr {$middle * 1e9}] [expr {$aim * 1e9}]]
+  return $pins
 }
+set ladder_pins [eco_ladder_pins]
+set changes [clock_match_pass eco_match_$round $spans $aim 0.06e-9]
+clock_match_prune eco_match_$round
+set rewired {}
+dict for {name pins} [eco_ladder_pins] {
+  if {![dict exists $ladder_pins $name] || [dict get $ladder_pins $name] ne $pins} {
+    lappend rewired [$block findNet $name]
+  }
+}
+puts "eco: $changes clock changes, [llength $rewired] ladder nets routed again"
 
 # non-default rules
 # The trunk's nets carry a non-default rule of their own (twice the width and spacing on Metal4 and Metal5), and the
