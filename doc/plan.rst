@@ -335,7 +335,7 @@ Below the taps every clock pin belongs to exactly one subtree:
 
 No subtree spans a macro row, and the fenced trees stay inside their fences. The two largest subtrees, the trainer's ``pipe_gate`` and ``ring_gate`` (1.21 and 1.18 ns of their own at the slow corner), hang on the training tap. Every other subtree is matched to them: the subtrees of a channel are grouped by place, at most six to a group, and each group gets a buf_16 from its tap at the group's centre, a ladder of buf_4 rungs beside it (0.12 ns a rung at the slow corner, 0.06 ns fast), and a buf_8 entry for each subtree on the rung that brings the subtree's mean arrival nearest the aim. A gate is thus matched by its rung and entry, and the rung and entry cells are the planned matching cells. The SRAM clock pins are aimed 0.10 ns ahead of the registers, for hold margin on their inputs, and no register is given useful skew. The layout check reads the SRAM pins in the skew too: at 0.15 ns the SRAMs fell below every register at global route and set the skew alone. Scan shift opens every gate, so the same offsets reach the chain links, which are repaired for hold in shift with scan enable free.
 
-Global routing moves subtrees by 0.1 to 0.25 ns from where placement estimates matched them, since the wires from the ladders to the subtrees detour. The global-route stage therefore matches them again before any repair (``flow/clock_match.tcl``): each entry moves to the rung that brings its subtree's middle (late arrivals at the slow corner, as the layout check reads them) nearest the middle of the two gated subtrees on the training tap, and may take one size stronger or weaker, in up to four passes with the changed wires routed again after each. Entries share their rung's net, so a pass can end further apart than the one before, and the state with the least skew is kept. Unused rungs are then taken out. No cell is added to meet skew after the global-route stage. The base's ECO rounds may resize an entry by one step when its subtree's routed middle lies more than 60 ps from the same aim, and print each resize. The revision's tree stays frozen. The tree is accepted at global route only with a skew of at most 0.33 ns at the slow corner, which is 0.40 ns less the 0.069 ns by which release 1.0's pins under no macro-crossing net were routed later than global route estimated them (``runs/clock_release_1_0.rst``). The base is frozen for the revision only with a routed, extracted skew of 0.55 ns or less at both corners.
+Global routing moves subtrees by 0.1 to 0.25 ns from where placement estimates matched them, since the wires from the ladders to the subtrees detour. The global-route stage therefore matches them again before any repair (``flow/clock_match.tcl``): each entry moves to the rung that brings its subtree's middle (late arrivals at the slow corner, as the layout check reads them) nearest the middle of the two gated subtrees on the training tap, and may take one size stronger or weaker, in up to four passes with the changed wires routed again after each. Entries share their rung's net, so a pass can end further apart than the one before, and the state with the least skew is kept. Unused rungs are then taken out. No padding is added after the global-route stage. Routed arrivals of the fenced pass-through and tap subtrees still lie 0.1 to 0.2 ns from the global-route estimates, so the base's first ECO round matches once more on the sign-off's parasitics, by the same rule with a dead band of 60 ps: an entry whose subtree's routed middle lies further from the aim moves to another rung of its ladder, or takes one size stronger or weaker, and a buf_4 rung may be added at a ladder's foot. Each move, resize and added rung is printed with its reason, and the ladder nets whose pins change are routed again. These are the named post-route corrections of the base. The later rounds, up to four in all, repair setup, hold and electrical misses and leave the tree alone. The revision's tree stays frozen. The tree is accepted at global route only with a skew of at most 0.33 ns at the slow corner, which is 0.40 ns less the 0.069 ns by which release 1.0's pins under no macro-crossing net were routed later than global route estimated them (``runs/clock_release_1_0.rst``). The base is frozen for the revision only with a routed, extracted skew of 0.55 ns or less at both corners.
 
 The first build of this tree met the insertion aim at global route (2.220 ns late) but not the skew (0.452 ns slow, 0.188 ns fast), because the ladders are matched on placement estimates that global route does not bear out (``runs/clock_plan_tree.rst``). The small ``pclk`` tree is built by the tree builder from a buf_16 at its pin, and the test-mode clock path is the same tree with the gates held open.
 

@@ -131,9 +131,10 @@ $(STAMP)/eco: $(BTE)/6_2_route.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl flow/clock_match.tcl flow/finish.tcl scripts/eco_verdict.py $(LOAD),threads=$(THREADS))
 
 # ECO rounds on the routed database. Each round repairs on the sign-off's parasitics of the round before, and the
-# rounds stop once the sign-off's electrical and slack checks pass on the latest database, or after three. The
-# verdict of those sign-off runs is not the stage's concern, only their parasitics and items.
-ECO_ROUNDS := 1 2 3
+# rounds stop once the sign-off's electrical and slack checks pass on the latest database, or after four. The first
+# round also matches the clock tree's ladders, which moves setup and hold on whole subtrees, so three rounds are left
+# for the repair. The verdict of those sign-off runs is not the stage's concern, only their parasitics and items.
+ECO_ROUNDS := 1 2 3 4
 $(BTE)/6_final.odb: $(STAMP)/eco
 	rm -rf $(BTE)/eco_round_* $(BTE)/6_3_eco_*.odb
 	input=6_2_route; \

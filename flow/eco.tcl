@@ -31,7 +31,9 @@ global_route -start_incremental
 # its entry buffer to the rung of its ladder that brings it nearest the aim, adding a buf_4 rung at the ladder's foot
 # where needed, and is resized one step where it stays more than 25 ps off. Each move, resize and added rung is printed
 # with its reason (eco_match_N lines), and rungs that no entry uses any more are taken out. The ladder nets whose pins
-# change are routed again.
+# change are routed again. Only the first round matches: on the working pass's routed base a second round of matching
+# moved 19 entries, several of them back, and left 0.385 ns of skew against 0.374 ns after the first, while every move
+# changes setup and hold on its subtree's paths, which only a later round can repair.
 source flow/clock_match.tcl
 set_propagated_clock [all_clocks]
 set spans [clock_match_spans]
@@ -49,16 +51,20 @@ proc eco_ladder_pins {} {
   }
   return $pins
 }
-set ladder_pins [eco_ladder_pins]
-set changes [clock_match_pass eco_match_$round $spans $aim 0.06e-9]
-clock_match_prune eco_match_$round
 set rewired {}
-dict for {name pins} [eco_ladder_pins] {
-  if {![dict exists $ladder_pins $name] || [dict get $ladder_pins $name] ne $pins} {
-    lappend rewired [$block findNet $name]
+if {$round == 1} {
+  set ladder_pins [eco_ladder_pins]
+  set changes [clock_match_pass eco_match_$round $spans $aim 0.06e-9]
+  clock_match_prune eco_match_$round
+  dict for {name pins} [eco_ladder_pins] {
+    if {![dict exists $ladder_pins $name] || [dict get $ladder_pins $name] ne $pins} {
+      lappend rewired [$block findNet $name]
+    }
   }
+  puts "eco: $changes clock changes, [llength $rewired] ladder nets routed again"
+} else {
+  puts "eco: round $round, no clock changes"
 }
-puts "eco: $changes clock changes, [llength $rewired] ladder nets routed again"
 
 # non-default rules
 # The trunk's nets carry a non-default rule of their own (twice the width and spacing on Metal4 and Metal5), and the
