@@ -320,6 +320,55 @@ worst setup paths start at ports, with 19.99 ns of slack or more. The 279 hold d
 on none of the worst setup paths; they stay because the fenced pass-through registers arrive 0.1 to 0.2 ns after the
 mean against which the port budgets are set.
 
+Fourth attempt: matching in the first ECO round
+-----------------------------------------------
+
+The routed arrivals of the fenced pass-through and tap subtrees lie 0.1 to 0.2 ns from the global-route estimates on
+which the ladders were matched, and an entry resize moves a subtree by about 40 ps at most. The ECO stage therefore
+runs the global-route stage's matching pass (``clock_match_pass``: rung moves, one-step resizes, rungs added at a
+ladder's foot, unused rungs taken out) once more, on the sign-off's parasitics of the routed database, with the same
+dead band of 60 ps around the same aim. The ladder nets whose pins change are routed again.
+
+It was tried on the working pass's routed base (``6_2_route`` of the clone at 670bc13, skew 0.464 ns slow), with the
+sign-off's extraction of each round's output (``signoff run ... --only parasitics,electrical,slack``) and
+``scripts/clock_report_run.tcl`` on that SPEF. These are working runs outside the flow's sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Clock changes
+     - Skew, late, slow and fast (ns)
+     - Setup and hold, worst (ns)
+     - Electrical misses
+   * - 1, matching (one pass, then the round's repair)
+     - 28 entries: 10 rung moves and 27 one-step resizes
+     - 0.374 and 0.193
+     - -0.165 (``soft_in_data[5]`` to the west stage) and +0.022
+     - 2 hold buffers over 300 fF
+   * - 2, matching again
+     - 19, several entries moved back
+     - 0.385 and 0.194
+     - -0.011 and +0.047
+     - 1 hold buffer over 300 fF
+   * - 2, no matching (repair only)
+     - none
+     - 0.374 and 0.193
+     - +0.040 and +0.052
+     - 1 hold buffer over 300 fF (``hold30332``, a buf_1 from the pin ``soft_in_data[5]``)
+   * - 3, no matching
+     - none
+     - 0.374 and 0.193
+     - +0.040 and +0.052
+     - none; electrical, parasitics and slack pass
+
+The first round's moves bring the west pass-through stage (``clkbuf_entry_0``, from rung 2 to rung 1) and the late
+spine and tracking subtrees down by about 0.1 ns, and the earliest subtrees up. Its repair leaves a setup miss on the
+west stage's port input, whose capture clock now arrives earlier; the next round repairs it. A second matching round
+gained nothing and left new misses, so the flow (58c99a8) matches in the first round only and allows four rounds.
+On that base the latest pin fell from 2.260 ns (resizes alone) to 2.166 ns, and no pin lies more than 0.2 ns above
+the mean. The two clock nets that cross a macro are unchanged.
+
 Not done
 --------
 

@@ -406,3 +406,33 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 
      - 8 buffers without a driver taken out; no undriven input left
      - clock_plan_tree.rst
+   * - ECO matching, round 1, on the working pass's routed base (working run)
+     - f5f50cf
+     - ECO round 1, sign-off extraction
+     - -0.165
+     - 
+     - +0.022
+     - 
+     - 
+     - skew 0.374 ns slow, 0.193 ns fast (late), against 0.464 and 0.214 before
+     - clock_plan_tree.rst
+   * - the same, round 2 matching again (working run)
+     - f5f50cf
+     - ECO round 2, sign-off extraction
+     - -0.011
+     - 
+     - +0.047
+     - 
+     - 
+     - skew 0.385 ns slow, 0.194 ns fast; 19 entries moved again
+     - clock_plan_tree.rst
+   * - the same, rounds 2 and 3 without matching (working run)
+     - 58c99a8
+     - ECO round 3, sign-off extraction: electrical, parasitics and slack pass
+     - +0.040
+     - 0
+     - +0.052
+     - 
+     - 
+     - skew 0.374 ns slow, 0.193 ns fast
+     - clock_plan_tree.rst
