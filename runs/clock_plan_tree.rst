@@ -369,14 +369,18 @@ gained nothing and left new misses, so the flow (58c99a8) matches in the first r
 On that base the latest pin fell from 2.260 ns (resizes alone) to 2.166 ns, and no pin lies more than 0.2 ns above
 the mean. The two clock nets that cross a macro are unchanged.
 
-Not done
---------
+Release run
+-----------
 
-No release run of 1.1 has passed. The working pass at 670bc13 is not from an empty build folder, its base's sign-off
-failed ``structure`` as above, and the structure fix has been run through the tree stage only. The skew target of
-0.40 ns at the slow corner is missed on the routed base (0.506 ns; 0.464 ns before the ECO rounds) after three
-attempts: ladders matched on placement estimates (0.452 ns at global route), matched again on global-route estimates
-(0.293 ns at global route, 0.464 ns routed), and the ECO rounds' entry resizes on the sign-off's parasitics (0.506
-ns). What limits it is the offset between global route and the routed, extracted tree, which is 0.1 to 0.2 ns for
-the fenced pass-through and tap subtrees, and the ECO rule, which may only resize an entry by one step. Not done
-either: the views, ``make paths`` in the repository's record and the integration notes.
+The release run of 1.1 (``release_1_1.rst``: ``make signoff RECORD=1`` in a fresh clone at 58c99a8, empty build
+folder and ``HOME``) gave SIGNOFF PASS for both revisions. Its tree stage took out the dangling repair buffers, and
+``structure`` passed. Its tree was accepted at global route at 0.312 ns slow (bound 0.33 ns), read 0.444 ns on the
+routed base, and 0.431 ns slow and 0.222 ns fast after the first ECO round's matching (layout check, final base and
+revision alike), with insertion 2.222 ns. The figures by region and level, the tail, the crossing nets, the cells by
+kind and the power by group are in ``release_1_1.rst``.
+
+The skew target of 0.40 ns at the slow corner stays missed after four attempts: placement estimates (0.452 ns at
+global route), global-route estimates (0.464 ns routed), entry resizes in the ECO rounds (0.506 ns), and matching in
+the first ECO round on the sign-off's parasitics (0.374 ns on the working pass's base, 0.431 ns in the release run).
+The last attempt is limited by the shared rung nets: a move onto a rung lengthens its net and delays the entries
+already on it, which one matching pass does not see. The fast-corner target (0.30 ns) is met.

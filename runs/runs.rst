@@ -436,3 +436,23 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 
      - skew 0.374 ns slow, 0.193 ns fast
      - clock_plan_tree.rst
+   * - make signoff RECORD=1, fresh clone, entry resizes alone in the ECO rounds; replaced by the run of 58c99a8
+     - d292b25
+     - sign-off, stopped: 26 groups of the base's sign-off passed (structure included) before memory ran out under two runs' sign-offs
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - routed skew 0.444 ns slow before the ECO rounds, 0.449 ns after
+     - release_1_1.rst
+   * - release 1.1: make signoff RECORD=1, fresh clone, empty build folder and HOME
+     - 58c99a8
+     - sign-off: SIGNOFF PASS bte (28) and bte_eco (29), signoff: 9 passed, 0 failed, 158 min
+     - +0.028
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - skew 0.431 ns slow, 0.222 ns fast, insertion 2.222 ns; clock 20.9 mW of 87.3 mW; 51.3% (revision 51.2%)
+     - release_1_1.rst
