@@ -1,9 +1,7 @@
-Worst paths of the interface ECO revision
-=========================================
+Worst paths of the interface ECO revision, release 1.1
+======================================================
 
-Written by ``make paths-bte_eco`` (``scripts/path_report.tcl``, one session a mode and corner) on the revision's final database of the release pass (``runs/release_pass.rst``, commit 9562e89) with the sign-off's extracted parasitics and the revision's constraints, and copied here unchanged apart from the layout. Setup is at the slow corner and hold at the fast corner, as in ``paths_base.rst``, whose figures the same run reproduced line for line on the base.
-
-Under the revision's budgets the pilot inputs keep 1.727 ns of setup slack (2.615 ns in the base, whose budget was 0.89 ns looser) and the tap outputs 1.533 ns (1.505 ns in the base, whose budget was 0.74 ns looser), since the moved tap pins lie beside the tap registers and the old wires and repeaters are gone.
+Written by ``scripts/paths_rst.py`` from the reports of ``make paths`` (``scripts/path_report.tcl``, one session a mode and corner) in ``build/paths/bte_eco``. The reports were written in the clone of the release 1.1 run (``runs/release_1_1.rst``, commit 58c99a8) from the revision's final database, the sign-off's extracted parasitics and the revision's constraints, one session a mode and corner. Release 1.0's record is in this file at the tag ``release-1.0``. Setup is at the slow corner and hold at the fast corner; recovery and removal checks are included with setup and hold. The capture and shift modes time the core clock at the 40 ns scan period, so their setup slacks are large. The ``clock`` column is the capturing clock.
 
 Setup, func, slow corner
 ------------------------
@@ -12,18 +10,18 @@ Setup, func, slow corner
 
    # setup, bte_eco_func, slow corner, slow_1p08V_125C.spef
    # slack_ns  clock  startpoint  endpoint
-      0.052  clk  soft_in_data[33]  passthrough.west_data[33]$_DFF_P_/D
-      0.057  clk  soft_in_data[10]  passthrough.west_data[10]$_DFF_P_/D
-      0.105  clk  lms.ring[57]$_DFF_P_/Q  lms.rt_wr_data[46]$_SDFF_PN1_/D
-      0.107  clk  angle_loop.update_stage[0]$_DFF_PN0_/Q  angle_loop.product_sum[11]$_DFF_P_/D
-      0.137  clk  soft_in_data[18]  passthrough.west_data[18]$_DFF_P_/D
-      0.154  clk  angle_loop.update_stage[0]$_DFF_PN0_/Q  angle_loop.product_sum[9]$_DFF_P_/D
-      0.190  clk  lms.state[0]$_DFFE_PN0P_/Q  lms.update_x[9]$_DFF_PN0_/D
-      0.191  clk  lms.state[0]$_DFFE_PN0P_/Q  lms.update_x[10]$_DFF_PN0_/D
-      0.195  clk  angle_loop.update_stage[0]$_DFF_PN0_/Q  angle_loop.product_sum[10]$_DFF_P_/D
-      0.222  clk  soft_in_data[28]  passthrough.west_data[28]$_DFF_P_/D
-   # pilot_inputs worst setup slack 1.727 ns, pil_data[5] to pilot_in.pin_data[5]$_DFF_P_/D
-   # tap_outputs worst setup slack 1.533 ns, tap_data[22]$_DFF_PN0_/Q to tap_data[22]
+      0.057  clk  lms.ring[57]$_DFF_P_/Q  lms.rt_wr_data[46]$_SDFF_PN1_/D
+      0.181  clk  monopulse.stage_shift[4][1]$_DFF_P_/Q  angle_loop.err_az[2]$_DFFE_PP_/D
+      0.223  clk  beam_banks.mono_axis_delay[1]$_DFF_P_/Q  monopulse.booth_digits[72]$_DFF_P_/D
+      0.236  clk  soft_in_data[27]  passthrough.west_data[27]$_DFF_P_/D
+      0.238  clk  monopulse.stage_shift[4][1]$_DFF_P_/Q  angle_loop.err_el[2]$_DFFE_PP_/D
+      0.273  clk  beam_banks.window_bank[0]$_DFF_P_/Q  apb.rsp_rdata[18]$_DFF_PN0_/D
+      0.297  clk  monopulse.sum_q[1][1]$_DFF_P_/Q_N  monopulse.general_sum[3][19]$_DFF_P_/D
+      0.309  clk  monopulse.stage_shift[4][1]$_DFF_P_/Q  angle_loop.err_el[1]$_DFFE_PP_/D
+      0.316  clk  monopulse.stage_shift[4][1]$_DFF_P_/Q  angle_loop.err_el[10]$_DFFE_PP_/D
+      0.327  clk  monopulse.stage_shift[4][1]$_DFF_P_/Q  angle_loop.err_az[10]$_DFFE_PP_/D
+   # pilot_inputs worst setup slack 1.785 ns, pil_data[9] to pilot_in.pin_data[9]$_DFF_P_/D
+   # tap_outputs worst setup slack 2.046 ns, tap_data[22]$_DFF_PN0_/Q to tap_data[22]
 
 Hold, func, fast corner
 -----------------------
@@ -32,18 +30,18 @@ Hold, func, fast corner
 
    # hold, bte_eco_func, fast corner, fast_1p32V_m40C.spef
    # slack_ns  clock  startpoint  endpoint
-      0.049  clk  monopulse.reciprocal_table.wdata[5]$_DFF_P_/Q  angle_loop.err_valid$_DFFE_PN0P_/SCD
-      0.052  clk  bank_wr_data[1]$_DFF_P_/Q  beam_banks.banks[2].sram.macro/A_DIN[1]
-      0.052  clk  lms.window[99]$_DFF_PN0_/Q  lms.slot[0]$_DFFE_PN0P_/SCD
-      0.053  clk  tap_sender.send_stamp[5]$_DFF_PN0_/Q  capture.cycle_count[6]$_DFF_PN0_/SCD
-      0.053  clk  angle_loop.angle_operands[49]$_DFF_P_/Q  angle_loop.product_sum[21]$_DFF_P_/SCD
-      0.054  clk  monopulse.denominator_carry[15]$_DFF_P_/Q  monopulse.square_carry[0][15]$_DFF_P_/SCD
-      0.055  clk  lms.error_i[0]$_SDFF_PN1_/Q  lms.part_q[0]$_DFF_P_/SCD
-      0.055  clk  lms.error_i[8]$_SDFF_PN1_/Q  lms.accumulator_i[0]$_DFF_P_/SCD
-      0.055  clk  monopulse.stage_axis[2]$_DFF_P_/Q  monopulse.stage_axis[3]$_DFF_P_/D
-      0.056  clk  bank_wr_data[45]$_DFF_P_/Q  beam_banks.banks[2].sram.macro/A_DIN[45]
-   # pilot_inputs worst hold slack 0.253 ns, pil_data[24] to pilot_in.pin_data[24]$_DFF_P_/D
-   # tap_outputs worst hold slack 0.169 ns, tap_term[3]$_DFF_PN0_/Q to tap_term[3]
+      0.050  clk  pilot_in.pin_data[31]$_DFF_P_/Q  beat_data[31]$_DFF_P_/D
+      0.051  clk  monopulse.numerator_sum[18]$_DFF_P_/Q  monopulse.general_sum[0][24]$_DFF_P_/SCD
+      0.052  clk  cap_rd_word[2]$_DFFE_PN0P_/Q  capture.capture_b.macro/A_ADDR[2]
+      0.052  clk  monopulse.numerator_total[9]$_DFF_P_/Q  monopulse.axis_numerator[0][9]$_DFFE_PP_/SCD
+      0.053  clk  pilot_in.pin_data[6]$_DFF_P_/Q  beat_data[6]$_DFF_P_/D
+      0.053  clk  bank_wr_addr[5]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_ADDR[5]
+      0.053  clk  bank_wr_data[55]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_DIN[55]
+      0.054  clk  cap_rd_word[3]$_DFFE_PN0P_/Q  capture.capture_b.macro/A_ADDR[3]
+      0.054  clk  angle_loop.term[0]$_DFFE_PN0P_/Q  angle_loop.state_memory.macro/A_ADDR[1]
+      0.054  clk  correlator.stage_term[0]$_DFF_P_/Q  monopulse.return_last[1]$_DFF_P_/SCD
+   # pilot_inputs worst hold slack 0.290 ns, pil_data[33] to pilot_in.pin_data[33]$_DFF_P_/D
+   # tap_outputs worst hold slack 0.078 ns, tap_data[1]$_DFF_PN0_/Q to tap_data[1]
 
 Setup, capture, slow corner
 ---------------------------
@@ -52,16 +50,16 @@ Setup, capture, slow corner
 
    # setup, bte_eco_capture, slow corner, slow_1p08V_125C.spef
    # slack_ns  clock  startpoint  endpoint
-     19.975  clk  soft_in_data[33]  passthrough.west_data[33]$_DFF_P_/D
-     19.980  clk  soft_in_data[10]  passthrough.west_data[10]$_DFF_P_/D
-     20.060  clk  soft_in_data[18]  passthrough.west_data[18]$_DFF_P_/D
-     20.103  clk  steer_ready  angle_loop.tail_valid$_DFFE_PN0P_/D
-     20.145  clk  soft_in_data[28]  passthrough.west_data[28]$_DFF_P_/D
-     20.150  clk  soft_in_data[2]  passthrough.west_data[2]$_DFF_P_/D
-     20.161  clk  soft_in_data[37]  passthrough.west_data[37]$_DFF_P_/D
-     20.221  clk  steer_ready  angle_loop.tail_term[1]$_DFFE_PN0P_/D
-     20.236  clk  steer_ready  angle_loop.tail_term[4]$_DFFE_PN0P_/D
-     20.245  clk  steer_ready  angle_loop.tail_term[2]$_DFFE_PN0P_/D
+     19.953  clk  steer_ready  angle_loop.tail_valid$_DFFE_PN0P_/D
+     20.159  clk  soft_in_data[27]  passthrough.west_data[27]$_DFF_P_/D
+     20.290  clk  steer_ready  angle_loop.tail_term[3]$_DFFE_PN0P_/D
+     20.378  clk  steer_ready  angle_loop.tail_term[1]$_DFFE_PN0P_/D
+     20.390  clk  steer_ready  angle_loop.tail_term[4]$_DFFE_PN0P_/D
+     20.407  clk  steer_ready  angle_loop.tail_term[2]$_DFFE_PN0P_/D
+     20.433  clk  soft_in_data[103]  passthrough.west_data[103]$_DFF_P_/D
+     20.465  clk  soft_in_data[8]  passthrough.west_data[8]$_DFF_P_/D
+     20.490  clk  soft_in_data[118]  passthrough.west_data[118]$_DFF_P_/D
+     20.552  clk  soft_in_data[93]  passthrough.west_data[93]$_DFF_P_/D
 
 Hold, capture, fast corner
 --------------------------
@@ -70,16 +68,16 @@ Hold, capture, fast corner
 
    # hold, bte_eco_capture, fast corner, fast_1p32V_m40C.spef
    # slack_ns  clock  startpoint  endpoint
-      0.049  clk  monopulse.reciprocal_table.wdata[5]$_DFF_P_/Q  angle_loop.err_valid$_DFFE_PN0P_/SCD
-      0.052  clk  bank_wr_data[1]$_DFF_P_/Q  beam_banks.banks[2].sram.macro/A_DIN[1]
-      0.052  clk  lms.window[99]$_DFF_PN0_/Q  lms.slot[0]$_DFFE_PN0P_/SCD
-      0.053  clk  tap_sender.send_stamp[5]$_DFF_PN0_/Q  capture.cycle_count[6]$_DFF_PN0_/SCD
-      0.053  clk  angle_loop.angle_operands[49]$_DFF_P_/Q  angle_loop.product_sum[21]$_DFF_P_/SCD
-      0.054  clk  monopulse.denominator_carry[15]$_DFF_P_/Q  monopulse.square_carry[0][15]$_DFF_P_/SCD
-      0.055  clk  lms.error_i[0]$_SDFF_PN1_/Q  lms.part_q[0]$_DFF_P_/SCD
-      0.055  clk  lms.error_i[8]$_SDFF_PN1_/Q  lms.accumulator_i[0]$_DFF_P_/SCD
-      0.055  clk  monopulse.stage_axis[2]$_DFF_P_/Q  monopulse.stage_axis[3]$_DFF_P_/D
-      0.056  clk  bank_wr_data[45]$_DFF_P_/Q  beam_banks.banks[2].sram.macro/A_DIN[45]
+      0.050  clk  pilot_in.pin_data[31]$_DFF_P_/Q  beat_data[31]$_DFF_P_/D
+      0.051  clk  monopulse.numerator_sum[18]$_DFF_P_/Q  monopulse.general_sum[0][24]$_DFF_P_/SCD
+      0.052  clk  cap_rd_word[2]$_DFFE_PN0P_/Q  capture.capture_b.macro/A_ADDR[2]
+      0.052  clk  monopulse.numerator_total[9]$_DFF_P_/Q  monopulse.axis_numerator[0][9]$_DFFE_PP_/SCD
+      0.053  clk  pilot_in.pin_data[6]$_DFF_P_/Q  beat_data[6]$_DFF_P_/D
+      0.053  clk  bank_wr_addr[5]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_ADDR[5]
+      0.053  clk  bank_wr_data[55]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_DIN[55]
+      0.054  clk  cap_rd_word[3]$_DFFE_PN0P_/Q  capture.capture_b.macro/A_ADDR[3]
+      0.054  clk  angle_loop.term[0]$_DFFE_PN0P_/Q  angle_loop.state_memory.macro/A_ADDR[1]
+      0.054  clk  correlator.stage_term[0]$_DFF_P_/Q  monopulse.return_last[1]$_DFF_P_/SCD
 
 Setup, shift, slow corner
 -------------------------
@@ -88,16 +86,16 @@ Setup, shift, slow corner
 
    # setup, bte_eco_shift, slow corner, slow_1p08V_125C.spef
    # slack_ns  clock  startpoint  endpoint
-     19.975  clk  soft_in_data[33]  passthrough.west_data[33]$_DFF_P_/D
-     19.980  clk  soft_in_data[10]  passthrough.west_data[10]$_DFF_P_/D
-     20.060  clk  soft_in_data[18]  passthrough.west_data[18]$_DFF_P_/D
-     20.103  clk  steer_ready  angle_loop.tail_valid$_DFFE_PN0P_/D
-     20.145  clk  soft_in_data[28]  passthrough.west_data[28]$_DFF_P_/D
-     20.150  clk  soft_in_data[2]  passthrough.west_data[2]$_DFF_P_/D
-     20.161  clk  soft_in_data[37]  passthrough.west_data[37]$_DFF_P_/D
-     20.221  clk  steer_ready  angle_loop.tail_term[1]$_DFFE_PN0P_/D
-     20.236  clk  steer_ready  angle_loop.tail_term[4]$_DFFE_PN0P_/D
-     20.245  clk  steer_ready  angle_loop.tail_term[2]$_DFFE_PN0P_/D
+     19.953  clk  steer_ready  angle_loop.tail_valid$_DFFE_PN0P_/D
+     20.159  clk  soft_in_data[27]  passthrough.west_data[27]$_DFF_P_/D
+     20.290  clk  steer_ready  angle_loop.tail_term[3]$_DFFE_PN0P_/D
+     20.378  clk  steer_ready  angle_loop.tail_term[1]$_DFFE_PN0P_/D
+     20.390  clk  steer_ready  angle_loop.tail_term[4]$_DFFE_PN0P_/D
+     20.407  clk  steer_ready  angle_loop.tail_term[2]$_DFFE_PN0P_/D
+     20.433  clk  soft_in_data[103]  passthrough.west_data[103]$_DFF_P_/D
+     20.465  clk  soft_in_data[8]  passthrough.west_data[8]$_DFF_P_/D
+     20.490  clk  soft_in_data[118]  passthrough.west_data[118]$_DFF_P_/D
+     20.552  clk  soft_in_data[93]  passthrough.west_data[93]$_DFF_P_/D
 
 Hold, shift, fast corner
 ------------------------
@@ -106,13 +104,13 @@ Hold, shift, fast corner
 
    # hold, bte_eco_shift, fast corner, fast_1p32V_m40C.spef
    # slack_ns  clock  startpoint  endpoint
-      0.049  clk  monopulse.reciprocal_table.wdata[5]$_DFF_P_/Q  angle_loop.err_valid$_DFFE_PN0P_/SCD
-      0.052  clk  bank_wr_data[1]$_DFF_P_/Q  beam_banks.banks[2].sram.macro/A_DIN[1]
-      0.052  clk  lms.window[99]$_DFF_PN0_/Q  lms.slot[0]$_DFFE_PN0P_/SCD
-      0.053  clk  tap_sender.send_stamp[5]$_DFF_PN0_/Q  capture.cycle_count[6]$_DFF_PN0_/SCD
-      0.053  clk  angle_loop.angle_operands[49]$_DFF_P_/Q  angle_loop.product_sum[21]$_DFF_P_/SCD
-      0.054  clk  monopulse.denominator_carry[15]$_DFF_P_/Q  monopulse.square_carry[0][15]$_DFF_P_/SCD
-      0.055  clk  lms.error_i[0]$_SDFF_PN1_/Q  lms.part_q[0]$_DFF_P_/SCD
-      0.055  clk  lms.error_i[8]$_SDFF_PN1_/Q  lms.accumulator_i[0]$_DFF_P_/SCD
-      0.055  clk  monopulse.stage_axis[2]$_DFF_P_/Q  monopulse.stage_axis[3]$_DFF_P_/D
-      0.056  clk  bank_wr_data[45]$_DFF_P_/Q  beam_banks.banks[2].sram.macro/A_DIN[45]
+      0.050  clk  pilot_in.pin_data[31]$_DFF_P_/Q  beat_data[31]$_DFF_P_/D
+      0.051  clk  monopulse.numerator_sum[18]$_DFF_P_/Q  monopulse.general_sum[0][24]$_DFF_P_/SCD
+      0.052  clk  cap_rd_word[2]$_DFFE_PN0P_/Q  capture.capture_b.macro/A_ADDR[2]
+      0.052  clk  monopulse.numerator_total[9]$_DFF_P_/Q  monopulse.axis_numerator[0][9]$_DFFE_PP_/SCD
+      0.053  clk  pilot_in.pin_data[6]$_DFF_P_/Q  beat_data[6]$_DFF_P_/D
+      0.053  clk  bank_wr_addr[5]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_ADDR[5]
+      0.053  clk  bank_wr_data[55]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_DIN[55]
+      0.054  clk  cap_rd_word[3]$_DFFE_PN0P_/Q  capture.capture_b.macro/A_ADDR[3]
+      0.054  clk  angle_loop.term[0]$_DFFE_PN0P_/Q  angle_loop.state_memory.macro/A_ADDR[1]
+      0.054  clk  correlator.stage_term[0]$_DFF_P_/Q  monopulse.return_last[1]$_DFF_P_/SCD
