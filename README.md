@@ -67,7 +67,7 @@ Release 1.1 rebuilds the clock tree by plan (`doc/plan.rst`, Clock tree): a subt
 | Outline, pins, pin order | frozen | unchanged | unchanged | sign-off `frozen` (revision), `check_layout` |
 | Sign-off verdict | SIGNOFF PASS bte, bte_eco | SIGNOFF PASS on both | SIGNOFF PASS bte (28 passed), SIGNOFF PASS bte_eco (29 passed) | `runs/release_1_1.rst` |
 
-The skew target of 0.40 ns at the slow corner is missed after four attempts, each recorded in `runs/clock_plan_tree.rst`: ladders matched on placement estimates (0.452 ns at global route, not routed), matched again on global-route estimates (0.293 ns at global route, 0.464 ns routed, 0.506 ns after entry resizes in the ECO rounds), and matched once more in the first ECO round on the sign-off's parasitics (0.374 ns on the working pass's routed base, 0.431 ns in the release run). What limits it: the matching counts each rung's delay as fixed, but a rung's net is shared by several entries, and moving a far entry onto it lengthens that net and delays its neighbours (in the release run the round moved the west pass-through entry onto `spine_0`'s rung 1, and the two subtrees already there came out 0.17 ns later). The fast-corner skew, insertion, power and utilization targets are met; the hold-cell target is missed on one of the ten worst setup paths (below).
+The skew target of 0.40 ns at the slow corner is missed after four attempts, each recorded in `runs/clock_plan_tree.rst`: ladders matched on placement estimates (0.452 ns at global route, not routed), matched again on global-route estimates (0.293 ns at global route, 0.464 ns routed, 0.506 ns after entry resizes in the ECO rounds), and matched once more in the first ECO round on the sign-off's parasitics (0.374 ns on the routed base of an earlier working pass at 670bc13, 0.431 ns in the release run). What limits it: the matching counts each rung's delay as fixed, but a rung's net is shared by several entries, and moving a far entry onto it lengthens that net and delays its neighbours (in the release run the round moved the west pass-through entry onto `spine_0`'s rung 1, and the two subtrees already there came out 0.17 ns later). The fast-corner skew, insertion, power and utilization targets are met; the hold-cell target is missed on one of the ten worst setup paths (below).
 
 ## Status
 
@@ -81,7 +81,7 @@ Open:
 - DRC: the block is delivered without metal fill, which the chip adds at its own level, so the deck's density rules are not run on the block.
 - Clock skew at the slow corner: 0.431 ns against the 1.1 target of 0.40 ns (limit 0.55 ns for the base, met), for the cause given above. A matching pass that re-reads the rung nets after each move, or moves that stay within a rung's neighbourhood, would be the next step.
 - Two clock nets still cross a macro: an entry wire across the reciprocal table (`clknet_entry_23`, 2 pins) and a leaf of one gate, 8 pins, that lie on both sides of the rounded-tap macro (`clknet_1_0__leaf__119469_`).
-- Hold cells on the pass-through port nets: 283 delay cells and 19 buffers (284 and 23 in 1.0). The fifth worst setup path of func (+0.235 ns, `soft_in_data[27]` to `passthrough.west_data[27]`) passes one of them (`hold30306`, a delay cell between the pin and the port buffer), so the 1.1 target of no port-net hold buffer on the worst setup paths is missed there; the four worse paths run between registers. Why hold repair needs cells this long on inputs whose registers arrive within 0.04 to 0.07 ns of the mean clock arrival has not been traced.
+- Hold cells on the pass-through port nets: 283 delay cells and 19 buffers (284 and 23 in 1.0). The fifth worst setup path of func (+0.235 ns, `soft_in_data[27]` to `passthrough.west_data[27]`) passes one of them (`hold30306`, a delay cell between the pin and the port buffer), so the 1.1 target of no port-net hold buffer on the worst setup paths is missed there; the four worst paths run between registers. Why hold repair needs cells this long on inputs whose registers arrive within 0.04 to 0.07 ns of the mean clock arrival has not been traced.
 - The views have not been read by a chip-level flow.
 
 Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 65,535 are never reached. Every drop takes a whole block of 64 beats, so the limit needs about 4.5 million cycles once the retrains that still find a slot are counted, and the bench simulates about 37,000 cycles a second. That alone would take about two minutes against the 40 s budget of all twelve runs, which take about 32 s now, and bit 14 alone would add about 15 s. The specification gives no way to preset the counter, so `burst` still stops at 8,254 drops. One control mutant survives (survivor 98: `beam_banks.banks[0].sram.write` stuck at 0 in the read enable `~write` of `rtl/bte_sram_256x64.sv`, line 16). It keeps the read enable of bank L on during writes, so the macro's output takes the written word. By a reading of the beam banks' RTL, which is no proof, no port can see this: the beam banks never grant a monopulse or window read of a bank in a cycle in which it is written, and both readers take the word from the read register two cycles after the grant, one cycle before a write in between could reach that register. No document states what the read enable must do during a write, and the bench does not look inside the design, so there is no check for it. The four-state run sees one steering command and one tap update with zero or unit data. The RTL keeps `STATUS` bit 1 (angle loop busy) set while a terminal waits on a full steering queue; the specification does not say whether that counts as busy, and no check relies on it.
