@@ -107,6 +107,7 @@ module bte #(
   logic [2:0]   blk_slot;
   logic [4:0]   blk_term;
   logic [15:0]  blk_stamp;
+  logic         blk_aged;
   logic         blk_take;
   logic         slot_free;
   logic         drop_pulse;
@@ -120,6 +121,7 @@ module bte #(
   logic         wb_done;
   logic [4:0]   wb_term;
   logic [15:0]  wb_stamp;
+  logic         wb_aged;
   logic [31:0]  terminal_tap_valid;
   logic [31:0]  angle_valid;
   logic         late_pulse;
@@ -395,6 +397,7 @@ module bte #(
     .blk_slot     (blk_slot),
     .blk_term     (blk_term),
     .blk_stamp    (blk_stamp),
+    .blk_aged     (blk_aged),
     .blk_take     (blk_take),
     .slot_free    (slot_free),
     .drop_pulse   (drop_pulse),
@@ -414,6 +417,8 @@ module bte #(
     .blk_slot     (blk_slot),
     .blk_term     (blk_term),
     .blk_stamp    (blk_stamp),
+    .blk_aged     (blk_aged),
+    .cycle_count  (cycle_count),
     .blk_take     (blk_take),
     .slot_free    (slot_free),
     .pattern      (pattern),
@@ -426,6 +431,7 @@ module bte #(
     .wb_done      (wb_done),
     .wb_term      (wb_term),
     .wb_stamp     (wb_stamp),
+    .wb_aged      (wb_aged),
     .tap_valid    (terminal_tap_valid),
     .busy         (lms_busy)
   );
@@ -442,6 +448,7 @@ module bte #(
     .wb_done            (wb_done),
     .wb_term            (wb_term),
     .wb_stamp           (wb_stamp),
+    .wb_aged            (wb_aged),
     .resend_req         (resend_req),
     .resend_term        (resend_term),
     .terminal_tap_valid (terminal_tap_valid),

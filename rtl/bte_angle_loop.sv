@@ -331,10 +331,8 @@ module bte_angle_loop (
       angle_valid <= 32'd0;
       pending <= 32'd0;
     end else begin
-      if (update_stage[4]) begin
-        angle_valid[term] <= 1'b1;
-      end
       if (update_stage[6]) begin
+        angle_valid[term] <= 1'b1;
         pending[term] <= !room;
       end else if (recall) begin
         pending[lowest_pending] <= 1'b0;
@@ -358,7 +356,8 @@ module bte_angle_loop (
     end
   end
 
-  // the valid bit is taken with the read, ahead of an update that writes behind it
+  // the valid bit is taken with the read. It is set with the elevation write, so a read
+  // that falls between the two writes of a terminal's first update still reads zero.
   always_ff @(posedge clk) begin
     if (win_req) begin
       window_address <= win_addr;

@@ -19,6 +19,7 @@ module bte_capture (
   output logic [2:0]  blk_slot,
   output logic [4:0]  blk_term,
   output logic [15:0] blk_stamp,
+  output logic        blk_aged,
   input  logic        blk_take,
   input  logic        slot_free,
   output logic        drop_pulse,
@@ -41,6 +42,7 @@ module bte_capture (
 
   logic [7:0][4:0]  slot_term;
   logic [7:0][15:0] slot_stamp;
+  logic [7:0]       slot_aged;
 
   logic        write_valid;
   logic        write_memory;
@@ -123,14 +125,28 @@ module bte_capture (
       stored_stamp <= cycle_count;
     end
 
+    // the age check runs on the free clock while the block waits, see the tap sender
+    logic stored_aged;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        stored_aged <= 1'b0;
+      else if (complete && (fill_slot == 3'(index)))
+        stored_aged <= 1'b0;
+      else if (cycle_count[15:12] == stored_stamp[15:12] + 4'd2)
+        stored_aged <= 1'b1;
+    end
+
     assign slot_term[index] = stored_term;
     assign slot_stamp[index] = stored_stamp;
+    assign slot_aged[index] = stored_aged;
   end
 
   assign blk_valid = (waiting != 4'd0);
   assign blk_slot = take_slot;
   assign blk_term = slot_term[take_slot];
   assign blk_stamp = slot_stamp[take_slot];
+  assign blk_aged = slot_aged[take_slot];
 
   // write stage in front of the macros
   always_ff @(posedge clk or negedge rst_n) begin

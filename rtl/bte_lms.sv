@@ -11,6 +11,8 @@ module bte_lms (
   input  logic [2:0]   blk_slot,
   input  logic [4:0]   blk_term,
   input  logic [15:0]  blk_stamp,
+  input  logic         blk_aged,
+  input  logic [15:0]  cycle_count,
   output logic         blk_take,
   output logic         slot_free,
   input  logic [255:0] pattern,
@@ -23,6 +25,7 @@ module bte_lms (
   output logic         wb_done,
   output logic [4:0]   wb_term,
   output logic [15:0]  wb_stamp,
+  output logic         wb_aged,
   output logic [31:0]  tap_valid,
   output logic         busy
 );
@@ -153,6 +156,7 @@ module bte_lms (
   logic [4:0]  term;
   logic [2:0]  capture_slot;
   logic [15:0] stamp;
+  logic        stamp_aged;
   logic [4:0]  shift;
   logic        unit_start;
 
@@ -240,6 +244,7 @@ module bte_lms (
   assign wb_req = (state == WRITE_REQUEST);
   assign wb_term = term;
   assign wb_stamp = stamp;
+  assign wb_aged = stamp_aged;
 
   assign symbol_due = (state == RUN) && (slot == 3'd6) && (pass <= 8'(PASSES - 10));
   assign hold = symbol_due && (fifo_count == 3'd0);
@@ -328,6 +333,15 @@ module bte_lms (
       shift <= mu_shift;
       unit_start <= !tap_valid[blk_term];
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stamp_aged <= 1'b0;
+    else if (blk_take)
+      stamp_aged <= blk_aged || (cycle_count[15:12] == blk_stamp[15:12] + 4'd2);
+    else if (cycle_count[15:12] == stamp[15:12] + 4'd2)
+      stamp_aged <= 1'b1;
   end
 
   // working taps, read from pair 1 round to pair 0 to leave pair 0 at the ring head
@@ -746,10 +760,10 @@ module bte_lms (
       rt_wr_valid <= (state == WRITE_BACK);
   end
 
-  // the trainer holds when a symbol is missing, which only a capture burst
-  // longer than the read-ahead covers can cause
-  symbol_in_window: assert property (
-    @(posedge clk) disable iff (!rst_n) !(symbol_due && (fifo_count == 3'd0))
+  // a capture burst longer than the read-ahead covers holds the trainer, and the
+  // hold must keep it from taking a symbol out of an empty buffer
+  symbol_in_buffer: assert property (
+    @(posedge clk) disable iff (!rst_n) !(take_symbol && (fifo_count == 3'd0))
   );
 
 endmodule

@@ -11,6 +11,7 @@ module bte_tap_sender (
   input  logic        wb_done,
   input  logic [4:0]  wb_term,
   input  logic [15:0] wb_stamp,
+  input  logic        wb_aged,
 
   input  logic        resend_req,
   input  logic [4:0]  resend_term,
@@ -37,6 +38,7 @@ module bte_tap_sender (
   logic        first_valid;
   logic [4:0]  first_term;
   logic [15:0] first_stamp;
+  logic        first_aged;
   logic        writeback_active;
 
   logic        sending;
@@ -45,6 +47,7 @@ module bte_tap_sender (
   logic        send_unit;
   logic        send_measure;
   logic [15:0] send_stamp;
+  logic        send_aged;
 
   logic        start;
   logic [4:0]  lowest_term;
@@ -101,6 +104,7 @@ module bte_tap_sender (
       first_valid      <= 1'b0;
       first_term       <= 5'd0;
       first_stamp      <= 16'd0;
+      first_aged       <= 1'b0;
       writeback_active <= 1'b0;
     end else begin
       pending <= (pending | set_mask) & ~clear_mask;
@@ -115,8 +119,14 @@ module bte_tap_sender (
         first_valid <= 1'b1;
         first_term  <= wb_term;
         first_stamp <= wb_stamp;
-      end else if (start) begin
-        first_valid <= 1'b0;
+        first_aged  <= wb_aged || (cycle_count[15:12] == wb_stamp[15:12] + 4'd2);
+      end else begin
+        if (start) begin
+          first_valid <= 1'b0;
+        end
+        if (cycle_count[15:12] == first_stamp[15:12] + 4'd2) begin
+          first_aged <= 1'b1;
+        end
       end
     end
   end
@@ -130,6 +140,7 @@ module bte_tap_sender (
       send_unit    <= 1'b0;
       send_measure <= 1'b0;
       send_stamp   <= 16'd0;
+      send_aged    <= 1'b0;
     end else if (start) begin
       sending      <= 1'b1;
       step         <= 5'd0;
@@ -137,10 +148,14 @@ module bte_tap_sender (
       send_unit    <= !terminal_tap_valid[start_term];
       send_measure <= first_valid;
       send_stamp   <= first_stamp;
+      send_aged    <= first_aged || (cycle_count[15:12] == first_stamp[15:12] + 4'd2);
     end else if (sending) begin
       step <= step + 5'd1;
       if (step == 5'd17) begin
         sending <= 1'b0;
+      end
+      if (cycle_count[15:12] == send_stamp[15:12] + 4'd2) begin
+        send_aged <= 1'b1;
       end
     end
   end
@@ -235,13 +250,17 @@ module bte_tap_sender (
   // the last pilot beat is at the pil_ pins in cycle p and reaches capture in p+2, where the stamp
   // is taken, so stamp = count(p) + 2. tap_last is loaded in cycle l-1 and is at the tap_ pins in l.
   // l - p = count(l-1) - stamp + 3, so the retrain is late when count(l-1) - stamp > 2097.
+  // The 16-bit difference wraps after 65,536 cycles, so every register that holds a stamp also
+  // keeps an aged flag. It is set once the count's top four bits reach the stamp's plus two,
+  // which happens between 4,097 and 8,192 cycles after the stamp and lasts 4,096 cycles, and it
+  // travels with the stamp from the capture slot through the trainer to this check.
   assign elapsed = cycle_count - send_stamp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_pulse <= 1'b0;
     end else begin
-      late_pulse <= sending && step == 5'd17 && send_measure && elapsed > 16'd2097;
+      late_pulse <= sending && step == 5'd17 && send_measure && (send_aged || elapsed > 16'd2097);
     end
   end
 
