@@ -198,7 +198,7 @@ Resets
      - through a two-stage synchronizer on ``pclk``
      - at most 20 ns to the synchronizer, no hold requirement
 
-Each reset must stay asserted for at least three periods of the slower clock, and its clock must run for the release to take effect. The two resets may be asserted and released in any order, and either may be asserted alone. A reset of one domain acts on that domain only. An APB access made while the core domain is in reset, or before the APB side has seen its release, completes with ``apb_pslverr`` = 1. The core accepts pilot beats only after software has set ``CTRL.ENABLE`` (:doc:`interface`, Clocks and resets).
+Each reset must stay asserted for at least three periods of the slower clock, with both clocks running, and its own clock must run for the release to take effect. The two resets may be asserted and released in any order, and either may be asserted alone. A reset of one domain acts on that domain only. An APB access made while the core domain is in reset, or before the APB side has seen its release, completes with ``apb_pslverr`` = 1. The core accepts pilot beats only after software has set ``CTRL.ENABLE`` (:doc:`interface`, Clocks and resets).
 
 Modes and test ports
 --------------------
@@ -223,7 +223,7 @@ Modes and test ports
      - 1
      - scan shift, every clock gate open
 
-There are eight scan chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, from ``scan_in[i]`` to ``scan_out[i]``. Both clocks run at 40 ns in the test modes, and every port then has a budget of 16 ns each way. In ``func`` the chip must hold ``test_mode`` and ``scan_en`` at 0, and the scan ports are timed at 40% of their clock's period.
+There are eight scan chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, from ``scan_in[i]`` to ``scan_out[i]``. Both clocks run at 40 ns in the test modes, and every port then has a budget of 16 ns each way. A capture cycle pulses ``clk`` or ``pclk``, not both, because hold between the two clocks is not timed in capture. In ``func`` the chip must hold ``test_mode`` and ``scan_en`` at 0, and the scan ports are timed at 40% of their clock's period.
 
 Supplies and grid
 -----------------

@@ -22,7 +22,7 @@ Clocks and resets
      - Core reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``clk``.
    * - ``pclk``
      - in
-     - APB clock, 50 MHz, asynchronous to ``clk``.
+     - APB clock, 50 MHz, asynchronous to ``clk``. It may stop while no access is in flight and neither reset is asserted. Tracking goes on meanwhile, and APB accesses are served normally once it runs again.
    * - ``presetn``
      - in
      - APB reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``pclk``.
@@ -44,7 +44,7 @@ A reset of one domain acts on that domain only:
 * A core reset (``rst_n`` low) returns the engine to disabled. The enable register, pattern, gains, step size, counters, freshness flags, queues and the per-terminal valid bits are cleared. The pass-through outputs show ``soft_out_valid`` and ``soft_out_frame`` low, and no steering command or tap update is sent until software sets ``CTRL.ENABLE`` again. SRAM contents are not cleared; the valid bits make them unused until rewritten.
 * An APB reset (``presetn`` low) clears only the APB slave. Tracking and training go on.
 
-Each reset must stay asserted for at least three periods of the slower clock. Each domain learns of the other domain's reset through a plain two-stage synchronizer of its own clock (not through a reset pin), and the handshake toggles cross through three stages. The other domain's reset therefore only ever clears handshake state synchronously, at a clock edge of the running domain, and it always takes effect no later than a toggle change that the same reset caused.
+Each reset must stay asserted for at least three periods of the slower clock, with both clocks running. Each domain learns of the other domain's reset through a plain two-stage synchronizer of its own clock (not through a reset pin), and the handshake toggles cross through three stages. The other domain's reset therefore only ever clears handshake state synchronously, at a clock edge of the running domain, and it always takes effect no later than a toggle change that the same reset caused.
 
 APB accesses and resets meet as follows:
 
@@ -54,9 +54,9 @@ APB accesses and resets meet as follows:
    * - Case
      - Outcome
    * - Access while the core domain is in reset, or while its reset has not yet been seen to end by the APB side
-     - Completes with ``apb_pslverr`` = 1 and read data 0. Nothing is written.
+     - Completes with ``apb_pslverr`` = 1 and read data 0. Nothing is written. The APB side sees the end of a core reset at the second rising edge of ``pclk`` after the 18th rising edge of ``clk`` that follows the release of ``rst_n``, and an access that starts at a later ``pclk`` edge is served normally. A synchronizer whose input changes at its clock edge may take one cycle more.
    * - Access in flight when the core domain enters reset
-     - Completes with ``apb_pslverr`` = 1 and read data 0. A write may or may not have taken effect, but a core reset clears the register anyway.
+     - Completes with ``apb_pslverr`` = 1 and read data 0. If the core domain had served it before the reset, it may instead complete with the response given then (for a read, the data from before the reset). A write may or may not have taken effect, but a core reset clears the register anyway.
    * - Access in flight when the APB domain enters reset
      - The transfer is abandoned. A write that had reached the core domain takes effect exactly once; one that had not is dropped. No access is ever repeated or invented.
    * - APB domain in reset
@@ -118,7 +118,7 @@ A block is 64 beats (128 symbols, index n = 0 to 127) of one tag, the pair (``pi
 * A beat with another tag cuts the open block short and opens a new block as its beat 0. The cut block is discarded and ``CUT_COUNT`` counts it.
 * Clearing ``CTRL.ENABLE`` discards an open block without counting it.
 
-While ``CTRL.ENABLE`` is 0 no new block is taken. Monopulse requests and steering commands already made are completed and delivered, and a retrain in progress runs to its write-back. Tap updates, ``TAP_RESEND`` requests included, stay queued and are sent once ``CTRL.ENABLE`` is set again. A retrain that finishes meanwhile writes its taps back and sets its ``TAP_VALID`` bit at once, and only its tap update waits.
+While ``CTRL.ENABLE`` is 0 no new block is taken. Monopulse requests and steering commands already made are completed and delivered. An update that is being sent is sent whole. Other tap updates, ``TAP_RESEND`` requests included, stay queued until ``CTRL.ENABLE`` is set again. The trainer goes on until a retrain that has written its taps back and set its ``TAP_VALID`` bit waits for its tap update. It then runs the next block that waits in a capture slot up to its write-back and holds it there, and any further blocks wait in their slots. Once ``CTRL.ENABLE`` is set again, these retrains are completed and their updates sent in turn.
 
 Blocks with a reserved beam code are framed like the others and then discarded.
 
@@ -126,6 +126,8 @@ Pilot pattern
 -------------
 
 The pilot is a sequence of 128 QPSK symbols p[n] = s_I[n] + j s_Q[n], with s = +1 or -1, held in ``PATTERN0`` to ``PATTERN7``. Symbol n is described by bits 2(n mod 16) (I) and 2(n mod 16)+1 (Q) of register ``PATTERN``\ (n div 16). A bit of 0 means +1, a bit of 1 means -1.
+
+The pattern should be written only while the engine is idle (``CTRL.ENABLE`` 0 and ``STATUS`` 0). The correlator takes the pattern bits with each beat and the trainer once a pass, so a block that is open or is retrained during a write may use old and new bits. A block that waits in a capture slot is trained against the pattern that holds during its retrain.
 
 Arithmetic conventions
 ----------------------
@@ -155,7 +157,7 @@ The engine keeps one group of four freshness flags (L, R, U, D) and the terminal
 2. An offset block clears the group first if the group belongs to another terminal, or if its own flag is already set. The block's flag is then set and the group belongs to its terminal.
 3. When all four flags are set, a monopulse request for the terminal is raised and the group is cleared.
 
-The group is also cleared when ``CTRL.ENABLE`` is 0, and when 4,096 cycles have passed since its first flag was set. So a set of four estimates always comes from one dwell group, and a lost or cut block costs that terminal one steering command and never causes a mixed one. A single terminal served alone needs a frame longer than 4,096 cycles for the timeout to separate its groups; with several terminals the change of terminal does that.
+The group is also cleared when ``CTRL.ENABLE`` is 0, and when 4,096 cycles have passed since its first flag was set. An offset block whose last beat comes 4,095 cycles after the last beat of the group's first block still joins the group, and one that comes 4,096 cycles or more after it does not. So a set of four estimates always comes from one dwell group, and a lost or cut block costs that terminal one steering command and never causes a mixed one. A single terminal served alone needs a frame longer than 4,096 cycles for the timeout to separate its groups; with several terminals the change of terminal does that.
 
 Monopulse error
 ---------------
@@ -189,7 +191,7 @@ For each axis, with the error q and the unsigned gains K1 and K2 of ``LOOP_GAIN`
 * rate' = sat32(rate + b)
 * angle' = sat32(angle + rate' + a)
 
-Both axes are updated and written back, and the terminal's ``ANGLE_VALID`` bit is set. The steering command is then ``steer_term`` = the terminal, ``steer_az`` = angle'[31:16] of azimuth and ``steer_el`` = angle'[31:16] of elevation.
+An update takes K1 and K2 once, at its start, for both axes. Both axes are updated and written back, and the terminal's ``ANGLE_VALID`` bit is set. The steering command is then ``steer_term`` = the terminal, ``steer_az`` = angle'[31:16] of azimuth and ``steer_el`` = angle'[31:16] of elevation.
 
 Steering command
 ----------------
@@ -212,7 +214,7 @@ Steering command
 
 Commands leave through a queue of two entries in the order they were made. The loop never waits for the queue. When the queue is full as an update finishes, the state is still written and the terminal is marked pending. When the queue has room and the loop is idle, the lowest pending terminal's stored angles are read and queued, and its mark is cleared. An update of a pending terminal that finds room queues its own command and clears the mark. So the controller always receives each terminal's latest angles, possibly with commands merged.
 
-With ``steer_ready`` high, ``steer_valid`` rises within 80 cycles of the last pilot beat (at the port) of the block that completed the terminal's set of four.
+When ``steer_ready`` is high from the last pilot beat (at the port) of the block that completed a terminal's set of four, the terminal's command is offered within 80 cycles of that beat.
 
 Capture and LMS training
 ------------------------
@@ -227,7 +229,7 @@ With x[n] the 128 captured symbols and x[n] = 0 outside 0 to 127, and w_n the ta
 * y_Q[n] = sum over k of ( rn(w_I[k] x_Q[n+C-k], 20) + rn(w_Q[k] x_I[n+C-k], 20) )
 * d[n] = 1024 (s_I[n] + j s_Q[n]), from the pilot pattern
 * e[n] = sat16(d[n] - y[n]), per part
-* For n >= 2, with m = n - 2 and s = ``LMS_STEP.MU_SHIFT``, each tap takes the error delayed by two symbols: u_I[k] = rn(e_I[m] x_I[m+C-k], s) + rn(e_Q[m] x_Q[m+C-k], s), u_Q[k] = rn(e_Q[m] x_I[m+C-k], s) - rn(e_I[m] x_Q[m+C-k], s), and w_{n+1}[k] = sat24(w_n[k] + u[k]) per part. For n < 2, w_{n+1} = w_n.
+* For n >= 2, with m = n - 2 and s = ``LMS_STEP.MU_SHIFT``, each tap takes the error delayed by two symbols: u_I[k] = rn(e_I[m] x_I[m+C-k], s) + rn(e_Q[m] x_Q[m+C-k], s), u_Q[k] = rn(e_Q[m] x_I[m+C-k], s) - rn(e_I[m] x_Q[m+C-k], s), and w_{n+1}[k] = sat24(w_n[k] + u[k]) per part. For n < 2, w_{n+1} = w_n. The step s is taken when the retrain starts, and a write to ``MU_SHIFT`` during a retrain applies from the next one.
 
 e[126] and e[127] are not applied. The result w_128 is written back to the working-tap memories, and rounded to 16 bits, sat16(rn(w, 8)), into the rounded-tap memory: word {t, j} holds ``[15:0]`` I and ``[31:16]`` Q of tap 2j, ``[47:32]`` I and ``[63:48]`` Q of tap 2j+1. Bit t of ``TAP_VALID`` is then set, and the terminal is queued for sending.
 
@@ -306,7 +308,7 @@ Registers reset to 0 on ``rst_n`` unless stated. Writes honour ``apb_pstrb`` per
    * - 0x0004
      - ``STATUS``
      - RO
-     - [0] monopulse busy, [1] angle loop busy, [2] trainer busy, [3] tap sender busy (an update is being sent or a terminal waits to be sent), [11:8] capture slots in use (0 to 8)
+     - [0] monopulse busy (a request waits or is served, until the loop takes its errors), [1] angle loop busy (an update or a pending terminal's read runs, or a terminal is marked pending behind a full steering queue), [2] trainer busy, [3] tap sender busy (an update is being sent or a terminal waits to be sent), [11:8] capture slots in use (0 to 8)
    * - 0x0008
      - ``LOOP_GAIN``
      - RW

@@ -84,7 +84,7 @@ Open:
 - Hold cells on the pass-through port nets: 283 delay cells and 19 buffers (284 and 23 in 1.0). The fifth worst setup path of func (+0.235 ns, `soft_in_data[27]` to `passthrough.west_data[27]`) passes one of them (`hold30306`, a delay cell between the pin and the port buffer), so the 1.1 target of no port-net hold buffer on the worst setup paths is missed there; the four worst paths run between registers. Why hold repair needs cells this long on inputs whose registers arrive within 0.04 to 0.07 ns of the mean clock arrival has not been traced.
 - The views have not been read by a chip-level flow.
 
-Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 65,535 are never reached. Every drop takes a whole block of 64 beats, so the limit needs about 4.5 million cycles once the retrains that still find a slot are counted, and the bench simulates about 37,000 cycles a second. That alone would take about two minutes against the 40 s budget of all twelve runs, which take about 32 s now, and bit 14 alone would add about 15 s. The specification gives no way to preset the counter, so `burst` still stops at 8,254 drops. One control mutant survives (survivor 98: `beam_banks.banks[0].sram.write` stuck at 0 in the read enable `~write` of `rtl/bte_sram_256x64.sv`, line 16). It keeps the read enable of bank L on during writes, so the macro's output takes the written word. By a reading of the beam banks' RTL, which is no proof, no port can see this: the beam banks never grant a monopulse or window read of a bank in a cycle in which it is written, and both readers take the word from the read register two cycles after the grant, one cycle before a write in between could reach that register. No document states what the read enable must do during a write, and the bench does not look inside the design, so there is no check for it. The four-state run sees one steering command and one tap update with zero or unit data. The RTL keeps `STATUS` bit 1 (angle loop busy) set while a terminal waits on a full steering queue; the specification does not say whether that counts as busy, and no check relies on it.
+Known weaknesses of the bench: bits 14 and 15 of `DROP_COUNT` and its limit of 65,535 are never reached. Every drop takes a whole block of 64 beats, so the limit needs about 4.5 million cycles once the retrains that still find a slot are counted, and the bench simulates about 37,000 cycles a second. That alone would take about two minutes against the 40 s budget of all twelve runs, which take about 32 s now, and bit 14 alone would add about 15 s. The specification gives no way to preset the counter, so `burst` still stops at 8,254 drops. One control mutant survives (survivor 98: `beam_banks.banks[0].sram.write` stuck at 0 in the read enable `~write` of `rtl/bte_sram_256x64.sv`, line 16). It keeps the read enable of bank L on during writes, so the macro's output takes the written word. By a reading of the beam banks' RTL, which is no proof, no port can see this: the beam banks never grant a monopulse or window read of a bank in a cycle in which it is written, and both readers take the word from the read register two cycles after the grant, one cycle before a write in between could reach that register. No document states what the read enable must do during a write, and the bench does not look inside the design, so there is no check for it. The four-state run sees one steering command and one tap update with zero or unit data.
 
 After release 1.0 the bench gained two checks, in commits e2d2662 and 1c205e4, which change only the bench and its cases (`runs/bench_gaps.rst`). `STATUS` bits 0 and 1 are judged each on its own in `apb_access`, where 24 reads swept through the service of a group must show the monopulse busy alone and later the angle loop busy alone. A write-back that waits for a send is reached at five points of the update in `tap_resend`, with waits of 5 to 15 cycles. The sign-off's lock, design, bench, coverage and mutants groups pass with them, and release 1.1's run includes them; release 1.0's run checked the two bits only together and reached that write-back at one point.
 
