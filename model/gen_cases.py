@@ -10,7 +10,7 @@ from bte_model import (  # noqa: E402
     ANGLE_VALID, ANGLE_WINDOW, BANK_WINDOW, BLOCK_BEATS, BORESIGHT, CENTRE, CTRL, CUT_COUNT, DOWN, DROP_COUNT,
     LAGS, LATE_COUNT, LEFT, LMS_STEP, LOOP_GAIN, OFFSET_BEAMS, PATTERN, RECIP_WINDOW, RETRAIN_BOUND, RETRAIN_MIN,
     RIGHT, STATUS, SYMBOLS, TAP_RESEND, TAP_VALID, TAP_WINDOW, TERMINALS, UP, Engine, command_of, elapsed,
-    pack_beat, pilot_symbols, reciprocal_table, retrain, rounded_taps, signed, tap_beat,
+    pack_beat, pilot_symbols, reciprocal_table, retrain, rounded_taps, signed, tap_beat, unsigned,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -39,6 +39,16 @@ RETRAIN_SERVICE = 1059
 # a later enable moves the run of held updates back against the write-back request, so each idle
 # puts the request at another beat of the update being sent
 WRITEBACK_IDLES = (244, 250, 256, 262, 268)
+
+# an angle-state read reaches the port 7 to 10 cycles after the idle before it, in steps of the apb
+# clock, and a terminal's update writes azimuth about 45 and elevation 47 cycles after its last beat.
+# Idles from 29 to 44 put reads on every free cycle from before the azimuth write to after the
+# elevation write.
+SWEEP_FIRST = 29
+
+# ends a held update about 66,000 cycles after its block, where an age taken modulo 65,536 would
+# look about 500 cycles old
+LATE_HOLD = 65700
 
 
 # pilot scene
@@ -239,6 +249,11 @@ class Case:
         self.access_window()
         self.op("r %04x %08x %08x %x" % (address, value & mask, mask, error))
 
+    def race(self, address, first, second, mask=0xFFFFFFFF):
+        self.settle_resets()
+        self.access_window()
+        self.op("o %04x %08x %08x %08x" % (address, first & mask, second & mask, mask))
+
     def status(self, value, mask=0xFFFFFFFF, unit=0, block=NONE):
         self.settle_resets()
         self.access_window()
@@ -372,6 +387,8 @@ def write_case(case):
     #   i CYCLES                                              pil_valid low
     #   w ADDR DATA STROBE ERROR                              apb write, expected pslverr
     #   r ADDR DATA MASK ERROR                                apb read, (prdata & MASK) == DATA
+    #   o ADDR FIRST SECOND MASK                              apb read without pslverr that a race decides,
+    #                                                          (prdata & MASK) == FIRST or SECOND
     #   s READY                                               steer_ready 0 or 1; 2 raises it for one cycle
     #   q EPOCH QUIET                                         wait for required entries up to EPOCH, then for
     #                                                          QUIET cycles without outputs; unmatched optional
@@ -637,6 +654,18 @@ def lost_dwell():
     case.wait()
     case.read(CUT_COUNT, 1)
     case.read(DROP_COUNT, 0)
+
+    # a tap update held by a clear ENABLE past 65,536 cycles
+    case.send(16, BORESIGHT, case.block(16, BORESIGHT))
+    block_time = tuple(case.time)
+    case.idle(250)
+    case.write(CTRL, 0)
+    case.idle(LATE_HOLD)
+    case.write(CTRL, 1)
+    shortest, longest = elapsed(block_time, case.time)
+    assert shortest > 65540 and longest + 100 < 67600
+    case.wait()
+    case.check_late()
     return case
 
 
@@ -706,6 +735,15 @@ def cut_block():
     case.read(CUT_COUNT, 65535)
     case.write(CUT_COUNT, 0xFFFFFFFF)
     case.read(CUT_COUNT, 0)
+
+    # a block cut after 63 beats and a whole one in its slot make a burst of 127 beats into the
+    # memory that terminal 5 is replayed from, longer than the trainer's read-ahead covers
+    case.send(5, BORESIGHT, case.block(5, BORESIGHT))
+    case.send(6, BORESIGHT, case.block(6, BORESIGHT))
+    case.idle(300)
+    case.send(8, BORESIGHT, case.block(8, BORESIGHT)[:63])
+    case.send(30, BORESIGHT, case.block(30, BORESIGHT))
+    case.wait()
     return case
 
 
@@ -1010,6 +1048,27 @@ def core_reset():
     case.wait()
     case.read(ANGLE_VALID)
     case.read(TAP_VALID)
+
+    # older angle state in every terminal's words
+    for term in range(6, TERMINALS):
+        case.group(term, boresight=False)
+        case.idle(20)
+    case.wait()
+    case.scene.advance()
+    case.core_reset(40)
+    case.init(recip=False)
+
+    # elevation reads swept across each terminal's first update after the reset
+    for index, term in enumerate(range(TERMINALS)):
+        address = ANGLE_WINDOW + term * 16 + 8 + 4 * (index % 2)
+        stale = case.engine.angle_memory[term * 2 + 1]
+        case.group(term, boresight=False)
+        case.idle(SWEEP_FIRST + index // 2)
+        fresh = case.engine.apb_read(address)[0]
+        assert fresh not in (0, unsigned(stale[index % 2], 32))
+        case.race(address, 0, fresh)
+    case.wait()
+    case.read(ANGLE_VALID)
     return case
 
 
