@@ -46,9 +46,16 @@ WRITEBACK_IDLES = (244, 250, 256, 262, 268)
 # elevation write.
 SWEEP_FIRST = 29
 
-# ends a held update about 66,000 cycles after its block, where an age taken modulo 65,536 would
-# look about 500 cycles old
-LATE_HOLD = 65700
+# three boresight blocks held by a clear ENABLE past 65,536 cycles, where an age taken modulo 65,536
+# would look at most about 1,500 cycles old. The first retrain's update waits in the tap sender, the
+# second retrain waits at its write-back and the third block in its capture slot. On the RTL the
+# first update ends 19 cycles after the enable, the second 30 cycles later and the third one
+# back-to-back interval after that.
+HELD_TERMS = (16, 17, 18)
+HELD_FIRST = 19
+HELD_WRITEBACK = 30
+HELD_ENDS = (HELD_FIRST, HELD_FIRST + HELD_WRITEBACK, HELD_FIRST + HELD_WRITEBACK + RETRAIN_SERVICE)
+LATE_HOLD = 65640
 
 
 # pilot scene
@@ -655,15 +662,26 @@ def lost_dwell():
     case.read(CUT_COUNT, 1)
     case.read(DROP_COUNT, 0)
 
-    # a tap update held by a clear ENABLE past 65,536 cycles
-    case.send(16, BORESIGHT, case.block(16, BORESIGHT))
-    block_time = tuple(case.time)
+    # retrains held past 65,536 cycles in the tap sender, the trainer and a capture slot
+    block_times = []
+    for term in HELD_TERMS:
+        case.send(term, BORESIGHT, case.block(term, BORESIGHT))
+        block_times.append(tuple(case.time))
     case.idle(250)
     case.write(CTRL, 0)
     case.idle(LATE_HOLD)
+    case.status(0x010C)
     case.write(CTRL, 1)
-    shortest, longest = elapsed(block_time, case.time)
-    assert shortest > 65540 and longest + 100 < 67600
+    enable_time = (case.time[0] - 4, case.time[1])
+    for block_time, end in zip(block_times, HELD_ENDS):
+        shortest, longest = elapsed(block_time, enable_time)
+        assert shortest + end > 65540 and longest + end < 67600
+
+    # count the first two before the third retrain ends
+    case.idle(200)
+    shortest, longest = elapsed(enable_time, (case.time[0] + 4, case.time[1] + 60))
+    assert shortest > HELD_ENDS[1] and longest < HELD_ENDS[2]
+    case.check_late()
     case.wait()
     case.check_late()
     return case
