@@ -141,24 +141,24 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With padding banned and subtrees built below a scripted trunk, nothing balances the gated branches, and in shift every gate opens, so the offsets reach the chain links as hold buffers.
      - serious
      - Every gate's net is a subtree of its own, and every subtree hangs on the rung of its group's ladder that matches its own latency, through an entry buffer (``doc/plan.rst``, Clock tree). The rungs and entries are the planned matching cells.
-     - The skew at both corners on the tree stage, at global route and on the routed base, and hold in shift at the fast corner. Release 1.1 run at 58c99a8 (``runs/release_1_1.rst``): 0.312 ns at global route (slow, late), 0.444 ns on the routed base before the ECO rounds, and 0.431 ns slow and 0.222 ns fast on the final base with the sign-off's SPEF (layout check); the sign-off's slack check passed in every mode and corner, shift included (hold +0.050 ns), on both revisions.
+     - The skew at both corners on the tree stage, at global route and on the routed base, and hold in shift at the fast corner. Release 1.1 run at 58c99a8 (``runs/release_1_1.rst``): 0.312 ns at global route (slow, late), 0.444 ns on the routed base before the ECO rounds, and 0.431 ns slow and 0.222 ns fast on the final base with the sign-off's SPEF (layout check); the sign-off's slack check passed in every mode and corner, shift included (hold +0.050 ns), on both revisions. Release 1.2 run at d2b4b04 (``runs/release_1_2.rst``): 0.307 ns at global route, 0.540 ns routed, 0.499 ns slow and 0.208 ns fast on the final base, and slack passed in every mode and corner on both revisions (hold +0.050 ns).
    * - C2
      - A locked goal on total power that the rebuild misses would stand as pending and block the release.
      - serious
      - No power goal in the locked limits. The 1.1 power figures are the project's own targets, taken from the sign-off's power figure and a power report by group (``scripts/power_groups.py``).
-     - The sign-off's ``power_mw`` and the power by group for 1.0 (``runs/clock_release_1_0.rst``: 34.9 mW clock of 101.5 mW) and for release 1.1 (``runs/release_1_1.rst``: 20.9 mW clock of 87.3 mW on the base, 87.1 mW on the revision, estimates). Both sign-offs pass with no power goal locked.
+     - The sign-off's ``power_mw`` and the power by group for 1.0 (``runs/clock_release_1_0.rst``: 34.9 mW clock of 101.5 mW) and for release 1.1 (``runs/release_1_1.rst``: 20.9 mW clock of 87.3 mW on the base, 87.1 mW on the revision, estimates). Both sign-offs pass with no power goal locked. Release 1.2 (``runs/release_1_2.rst``): 20.1 mW clock of 86.6 mW on the base, 86.4 mW on the revision, estimates.
    * - C3
      - ``make signoff`` builds no views, and the integration notes would give the chip 1.0's clock insertion.
      - serious
      - ``make views`` for both revisions from the release run's databases, and the integration notes renewed for 1.1.
-     - ``make views-bte`` and ``make views-bte_eco`` in the clone of the release 1.1 run, with the sign-off's parasitics of each revision (``runs/release_1_1.rst``), and the integration notes' clock table and status renewed from them (:doc:`integration`).
+     - ``make views-bte`` and ``make views-bte_eco`` in the clone of the release 1.1 run, with the sign-off's parasitics of each revision (``runs/release_1_1.rst``), and the integration notes' clock table and status renewed from them (:doc:`integration`). The same for the release 1.2 run (``runs/release_1_2.rst``).
    * - C4
      - The layout check failed utilization only above 53%, so a rebuild landing below 51% would pass unreported.
      - serious
      - The layout check fails below 51.0% as well (``scripts/check_layout.tcl``). With every buffer and delay cell removed from release 1.0's final database (``tests/cases/low_utilization.tcl``), it reports 47.7% and fails.
-     - The layout check on both revisions' final layouts. Seen to fail on the bad input; in the release 1.1 run it passed at 51.3% (base) and 51.2% (revision) (``runs/release_1_1.rst``).
+     - The layout check on both revisions' final layouts. Seen to fail on the bad input; in the release 1.1 run it passed at 51.3% (base) and 51.2% (revision) (``runs/release_1_1.rst``). In the release 1.2 run it passed at 51.2% on both (``runs/release_1_2.rst``).
    * - C5
      - The tree is judged at the tree stage and at global route, which read optimistic, and may be frozen only at 0.55 ns or less.
      - serious
      - Acceptance at global route at 0.33 ns or less (0.40 ns less the 0.069 ns measured on release 1.0's pins under no crossing net), named entry moves, resizes and added rungs in the base's first ECO round only, and no revision on a base above 0.55 ns.
-     - Skew at global route and after extraction in the record of each pass (``runs/clock_plan_tree.rst``, ``runs/release_1_1.rst``). The first build was judged at global route and not accepted (0.452 ns). In the release 1.1 run the tree was accepted at global route (0.312 ns), read 0.444 ns routed, 0.13 ns above its global-route figure and more than the 0.069 ns offset that the bound assumed, and 0.431 ns after the first ECO round's matching: below 0.55 ns, so the revision was built on it. The ECO rounds' named corrections are 21 entries moved or resized and 2 rungs added, each printed in ``6_3_eco_1.log``.
+     - Skew at global route and after extraction in the record of each pass (``runs/clock_plan_tree.rst``, ``runs/release_1_1.rst``). The first build was judged at global route and not accepted (0.452 ns). In the release 1.1 run the tree was accepted at global route (0.312 ns), read 0.444 ns routed, 0.13 ns above its global-route figure and more than the 0.069 ns offset that the bound assumed, and 0.431 ns after the first ECO round's matching: below 0.55 ns, so the revision was built on it. The ECO rounds' named corrections are 21 entries moved or resized and 2 rungs added, each printed in ``6_3_eco_1.log``. In the release 1.2 run the tree read 0.307 ns at global route and 0.540 ns routed, 0.23 ns above, and 0.499 ns after the first round, which moved or resized 39 entries and took 3 unused rungs out, so the revision was built on it (``runs/release_1_2.rst``).

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The engine (cell ``bte``) is delivered as one hard block in two revisions. Both have the same outline (die 2483.52 x 1655.64 um), the same ports and the same cell name, so the chip can take either. The base revision is built to the specification's base budgets. The interface revision is the base's routed database after the interface ECO: the 48 tap pins move from the south edge to the north half of the east edge, and the pilot and tap budgets are tighter. It awaits the approval of the demodulator's owner. Both revisions are signed off by one ``make signoff`` from an empty build folder at commit 58c99a8 (``runs/release_1_1.rst``), which is release 1.1, and ``signoff/pending`` is empty. Release 1.1 differs from release 1.0 (tag ``release-1.0``, ``runs/release_pass.rst``) in the clock tree alone, which is built by plan (:doc:`plan`, Clock tree): the RTL, outline, pins, pin order, budgets and constraints are unchanged, and the block's clock insertion is 0.6 ns shorter, so a chip balanced to release 1.0's views must be balanced again.
+The engine (cell ``bte``) is delivered as one hard block in two revisions. Both have the same outline (die 2483.52 x 1655.64 um), the same ports and the same cell name, so the chip can take either. The base revision is built to the specification's base budgets. The interface revision is the base's routed database after the interface ECO: the 48 tap pins move from the south edge to the north half of the east edge, and the pilot and tap budgets are tighter. It awaits the approval of the demodulator's owner. Both revisions are signed off by one ``make signoff`` from an empty build folder at commit d2b4b04 (``runs/release_1_2.rst``), which is release 1.2, and ``signoff/pending`` is empty. Release 1.2 mends three RTL defects of release 1.1 (the angle-state read during a terminal's first update, ``LATE_COUNT`` past 65,536 cycles, and the trainer's assertion on a long capture burst) and is laid out again with the same flow. The outline, pins, pin order, budgets and constraints are those of releases 1.0 and 1.1, but the clock insertion is 0.17 ns shorter than release 1.1's and the timing models differ, so a chip balanced to earlier views must be balanced again.
 
 Views
 -----
@@ -146,35 +146,35 @@ Uncertainty is 0.22 ns for setup and 0.05 ns for hold. Each clock pin drives a b
      - ``pclk`` (ns)
      - Source
    * - Latest arrival at global route, estimate, slow (late arrivals, the flow's clock matching)
-     - 2.054
+     - 1.924
      - 
-     - ``runs/release_1_1.rst``
+     - ``runs/release_1_2.rst``
    * - Latest insertion, extracted, slow (layout check, with the SDC's derates and driver)
-     - 2.222
-     - 1.000
-     - ``runs/release_1_1.rst``
+     - 2.055
+     - 0.988
+     - ``runs/release_1_2.rst``
    * - Latest insertion, extracted, fast (layout check)
-     - 1.006
-     - 0.445
-     - ``runs/release_1_1.rst``
+     - 0.936
+     - 0.441
+     - ``runs/release_1_2.rst``
    * - Skew, extracted, slow and fast
-     - 0.431 and 0.222
-     - 0.056 and 0.038
-     - ``runs/release_1_1.rst``
+     - 0.499 and 0.208
+     - 0.034 and 0.029
+     - ``runs/release_1_2.rst``
    * - Insertion in the timing models, slow
-     - 1.615 to 2.025
-     - 0.812 to 0.866
-     - base views of the release 1.1 run
+     - 1.395 to 1.871
+     - 0.821 to 0.853
+     - base views of the release 1.2 run
    * - Insertion in the timing models, typical
-     - 1.033 to 1.325
-     - 0.521 to 0.555
-     - base views of the release 1.1 run
+     - 0.935 to 1.212
+     - 0.528 to 0.548
+     - base views of the release 1.2 run
    * - Insertion in the timing models, fast
-     - 0.714 to 0.926
-     - 0.355 to 0.391
-     - base views of the release 1.1 run
+     - 0.662 to 0.860
+     - 0.359 to 0.387
+     - base views of the release 1.2 run
 
-The model figures are for the rising edge, without derates and without a driver at the pin, and equal the flat block's at every corner (``make views-bte`` on the base database of the release 1.1 run). In that run the insertion of ``clk`` (2.222 ns slow, 1.006 ns fast) and its skew (0.431 ns slow, 0.222 ns fast) meet their limits of 3.0 and 0.6 ns; release 1.0 gave 2.834 and 1.427 ns of insertion and 0.528 and 0.397 ns of skew. The interface ECO revision keeps the base's tree cell for cell. Its own extraction, with the tap nets routed anew, gives 2.221 and 1.006 ns of insertion and 0.431 and 0.222 ns of skew in the layout check, and its models give ``clk`` insertions of 1.615 to 2.025 ns (slow), 1.033 to 1.325 ns (typical) and 0.714 to 0.926 ns (fast), the base's to the picosecond.
+The model figures are for the rising edge, without derates and without a driver at the pin, and equal the flat block's at every corner (``make views-bte`` on the base database of the release 1.2 run). In that run the insertion of ``clk`` (2.055 ns slow, 0.936 ns fast) and its skew (0.499 ns slow, 0.208 ns fast) meet their limits of 3.0 and 0.6 ns; release 1.1 gave 2.222 and 1.006 ns of insertion and 0.431 and 0.222 ns of skew. The interface ECO revision keeps the base's tree cell for cell. Its own extraction, with the tap nets routed anew, gives 2.054 and 0.936 ns of insertion and 0.499 and 0.208 ns of skew in the layout check, and its models give ``clk`` insertions of 1.395 to 1.870 ns (slow), 0.935 to 1.212 ns (typical) and 0.661 to 0.860 ns (fast), within a picosecond of the base's.
 
 Resets
 ------
@@ -230,7 +230,7 @@ Supplies and grid
 
 The supply pins ``VDD`` and ``VSS`` are 65 vertical TopMetal1 straps each, 2.2 um wide at a pitch of 37.8 um and running from 11.12 um to 1644.52 um. TopMetal2 is left to the chip, whose grid joins the straps by TopVia2. Inside the block, the standard-cell rails join TopMetal1 through via stacks, and each SRAM through a Metal5 grid of its own. Signals use Metal1 to Metal5 only.
 
-The specification limits the static drop to 3% of the supply on each rail, and ``signoff/bte.limits.toml`` holds the block to that figure at its own pins. The drops of block and chip add, so the two together must stay within 3%. The block's sign-off in the release 1.1 run (``runs/release_1_1.rst``) measured 0.103% (1.23 mV) for each revision at worst (0.129% in release 1.0), fed ideally at the 65 pin shapes of each rail. The chip's grid may therefore drop up to 2.89% to the block's pins. A fixed split between the levels has not been set.
+The specification limits the static drop to 3% of the supply on each rail, and ``signoff/bte.limits.toml`` holds the block to that figure at its own pins. The drops of block and chip add, so the two together must stay within 3%. The block's sign-off in the release 1.2 run (``runs/release_1_2.rst``) measured 0.103% (1.24 mV) for each revision at worst (0.103% in release 1.1, 0.129% in release 1.0), fed ideally at the 65 pin shapes of each rail. The chip's grid may therefore drop up to 2.89% to the block's pins. A fixed split between the levels has not been set.
 
 Fill
 ----
@@ -260,21 +260,21 @@ The models hold, for mode ``func`` at one corner each, the setup and hold of eve
 * Crosstalk, since coupling is grounded, and the effect of supply drop on delay.
 * Power.
 
-An output driver is modelled on a lumped load, without the shielding of the wire to its pin. At 20 fF the models' clock-to-output in the base views of the release 1.1 run is therefore 4 to 29 ps later than the flat block's at the slow corner, 2 to 18 ps at the typical and 1 to 13 ps at the fast corner (at most 2.0%; in the revision's views likewise 4 to 29, 2 to 18 and 1 to 13 ps). This is pessimistic for setup and optimistic for hold at the chip by as much. The chip should keep that margin for hold at the block's outputs, or time the block flat from ``bte.v``, the SPEF and ``bte_func.sdc``.
+An output driver is modelled on a lumped load, without the shielding of the wire to its pin. At 20 fF the models' clock-to-output in the base views of the release 1.2 run is therefore 3 to 30 ps later than the flat block's at the slow corner, 2 to 19 ps at the typical and 1 to 13 ps at the fast corner (at most 2.0%, and the same in the revision's views). This is pessimistic for setup and optimistic for hold at the chip by as much. The chip should keep that margin for hold at the block's outputs, or time the block flat from ``bte.v``, the SPEF and ``bte_func.sdc``.
 
 The fast models join standard cells characterized at -40 C with SRAM views characterized at -55 C, the only fast views of the kit's SRAMs.
 
 Estimates
 ---------
 
-The following figures of the release 1.1 run (``runs/release_1_1.rst``) rest on the SRAMs' abstract views (their Liberty and LEF, not their transistors) or on the typical corner alone, and are estimates:
+The following figures of the release 1.2 run (``runs/release_1_2.rst``) rest on the SRAMs' abstract views (their Liberty and LEF, not their transistors) or on the typical corner alone, and are estimates:
 
-* Power, 87.3 mW (base) and 87.1 mW (revision) at the typical corner on the workload's activity (2.5 mW of it in the macros, from their Liberty tables, and 20.9 mW in the clock tree), without glitch power.
-* Static drop, 0.103% (1.23 mV), with each macro drawing its current at its supply pins and its own array grid not analysed.
+* Power, 86.6 mW (base) and 86.4 mW (revision) at the typical corner on the workload's activity (2.5 mW of it in the macros, from their Liberty tables, and 20.1 mW in the clock tree), without glitch power.
+* Static drop, 0.103% (1.24 mV), with each macro drawing its current at its supply pins and its own array grid not analysed.
 * Every timing figure that passes through an SRAM, such as the read paths, from the macros' Liberty models.
-* Clock-pin slew, 88.3 ps at most against 150 ps, which is judged at the typical corner only.
+* Clock-pin slew, 128.1 ps at most against 150 ps, which is judged at the typical corner only.
 
 Status
 ------
 
-The views of both revisions were built and checked by ``make views-bte`` and ``make views-bte_eco`` in the clone of the release 1.1 run, from that run's final databases and the sign-off's extracted parasitics, whose reports name each database's hash (``runs/release_1_1.rst``). Every model of either revision read back with the flat block's clock latency, and the clock-to-output of all 322 outputs lay within +1.9% of flat at the slow corner and +2.0% at the typical and fast corners. The abstract holds 645 pins: 643 signal pins on Metal2, Metal3 and Metal5 and the supplies on TopMetal1. Release 1.0's models gave 2.108 to 2.611 ns of ``clk`` insertion at the slow corner, so a chip built on them must take the new views. Neither revision's views have yet been read by a chip-level flow.
+The views of both revisions were built and checked by ``make views-bte`` and ``make views-bte_eco`` in the clone of the release 1.2 run, from that run's final databases and the sign-off's extracted parasitics, whose reports name each database's hash (``runs/release_1_2.rst``). Every model of either revision read back with the flat block's clock latency, and the clock-to-output of all 322 outputs lay within +1.8% of flat at the slow corner, +1.9% at the typical and +2.0% at the fast corner. The abstract holds 645 pins: 643 signal pins on Metal2, Metal3 and Metal5 and the supplies on TopMetal1. Release 1.1's models gave 1.615 to 2.025 ns of ``clk`` insertion at the slow corner, so a chip built on them must take the new views. Neither revision's views have yet been read by a chip-level flow.

@@ -337,7 +337,7 @@ No subtree spans a macro row, and the fenced trees stay inside their fences. The
 
 Global routing moves subtrees by 0.1 to 0.25 ns from where placement estimates matched them, since the wires from the ladders to the subtrees detour. The global-route stage therefore matches them again before any repair (``flow/clock_match.tcl``): each entry moves to the rung that brings its subtree's middle (late arrivals at the slow corner, as the layout check reads them) nearest the middle of the two gated subtrees on the training tap, and may take one size stronger or weaker, in up to four passes with the changed wires routed again after each. Entries share their rung's net, so a pass can end further apart than the one before, and the state with the least skew is kept. Unused rungs are then taken out. No padding is added after the global-route stage. Routed arrivals of the fenced pass-through and tap subtrees still lie 0.1 to 0.2 ns from the global-route estimates, so the base's first ECO round matches once more on the sign-off's parasitics, by the same rule with a dead band of 60 ps: an entry whose subtree's routed middle lies further from the aim moves to another rung of its ladder, or takes one size stronger or weaker, and a buf_4 rung may be added at a ladder's foot. Each move, resize and added rung is printed with its reason, and the ladder nets whose pins change are routed again. These are the named post-route corrections of the base. The later rounds, up to four in all, repair setup, hold and electrical misses and leave the tree alone. The revision's tree stays frozen. The tree is accepted at global route only with a skew of at most 0.33 ns at the slow corner, which is 0.40 ns less the 0.069 ns by which release 1.0's pins under no macro-crossing net were routed later than global route estimated them (``runs/clock_release_1_0.rst``). The base is frozen for the revision only with a routed, extracted skew of 0.55 ns or less at both corners.
 
-The first build of this tree met the insertion aim at global route (2.220 ns late) but not the skew (0.452 ns slow, 0.188 ns fast), because the ladders are matched on placement estimates that global route does not bear out (``runs/clock_plan_tree.rst``). In the release 1.1 run the tree built as above read 0.312 ns at global route, 0.444 ns routed and 0.431 ns slow and 0.222 ns fast after the first ECO round, with 2.222 ns of insertion and 1,874 clock-network cells (``runs/release_1_1.rst``). The skew aim of 0.40 ns is missed: a rung's net is shared by several entries, and a move onto it lengthens the net and delays the entries already there, which one matching pass does not see. The small ``pclk`` tree is built by the tree builder from a buf_16 at its pin, and the test-mode clock path is the same tree with the gates held open.
+The first build of this tree met the insertion aim at global route (2.220 ns late) but not the skew (0.452 ns slow, 0.188 ns fast), because the ladders are matched on placement estimates that global route does not bear out (``runs/clock_plan_tree.rst``). In the release 1.1 run the tree built as above read 0.312 ns at global route, 0.444 ns routed and 0.431 ns slow and 0.222 ns fast after the first ECO round, with 2.222 ns of insertion and 1,874 clock-network cells (``runs/release_1_1.rst``). In the release 1.2 run, from the mended RTL, the same tree read 0.307 ns at global route, 0.540 ns routed and 0.499 ns slow and 0.208 ns fast after the first ECO round, with 2.055 ns of insertion and 1,844 clock-network cells (``runs/release_1_2.rst``). The skew aim of 0.40 ns is missed: a rung's net is shared by several entries, and a move onto it lengthens the net and delays the entries already there, which one matching pass does not see. The small ``pclk`` tree is built by the tree builder from a buf_16 at its pin, and the test-mode clock path is the same tree with the gates held open.
 
 Interface ECO
 -------------

@@ -1,7 +1,7 @@
-Worst paths of the base, release 1.1
+Worst paths of the base, release 1.2
 ====================================
 
-Written by ``scripts/paths_rst.py`` from the reports of ``make paths`` (``scripts/path_report.tcl``, one session a mode and corner) in ``build/paths/bte``. The reports were written in the clone of the release 1.1 run (``runs/release_1_1.rst``, commit 58c99a8) from the base's final database and the sign-off's extracted parasitics, one session a mode and corner. Release 1.0's record is in this file at the tag ``release-1.0``. Setup is at the slow corner and hold at the fast corner; recovery and removal checks are included with setup and hold. The capture and shift modes time the core clock at the 40 ns scan period, so their setup slacks are large. The ``clock`` column is the capturing clock.
+Written by ``scripts/paths_rst.py`` from the reports of ``make paths`` (``scripts/path_report.tcl``, one session a mode and corner) in ``build/paths/bte``. The reports were written in the clone of the release 1.2 run (``runs/release_1_2.rst``, commit d2b4b04) from the base's final database and the sign-off's extracted parasitics, one session a mode and corner. The records of releases 1.0 and 1.1 are in this file at their tags. Setup is at the slow corner and hold at the fast corner; recovery and removal checks are included with setup and hold. The capture and shift modes time the core clock at the 40 ns scan period, so their setup slacks are large. The ``clock`` column is the capturing clock.
 
 Setup, func, slow corner
 ------------------------
@@ -10,18 +10,18 @@ Setup, func, slow corner
 
    # setup, bte_func, slow corner, slow_1p08V_125C.spef
    # slack_ns  clock  startpoint  endpoint
-      0.028  clk  lms.ring[57]$_DFF_P_/Q  lms.rt_wr_data[46]$_SDFF_PN1_/D
-      0.135  clk  lms.ring[82]$_DFF_P_/Q  lms.rt_wr_data[60]$_SDFF_PN1_/D
-      0.181  clk  monopulse.stage_shift[4][1]$_DFF_P_/Q  angle_loop.err_az[2]$_DFFE_PP_/D
-      0.223  clk  beam_banks.mono_axis_delay[1]$_DFF_P_/Q  monopulse.booth_digits[72]$_DFF_P_/D
-      0.235  clk  soft_in_data[27]  passthrough.west_data[27]$_DFF_P_/D
-      0.238  clk  monopulse.stage_shift[4][1]$_DFF_P_/Q  angle_loop.err_el[2]$_DFFE_PP_/D
-      0.273  clk  beam_banks.window_bank[0]$_DFF_P_/Q  apb.rsp_rdata[18]$_DFF_PN0_/D
-      0.297  clk  monopulse.sum_q[1][1]$_DFF_P_/Q_N  monopulse.general_sum[3][19]$_DFF_P_/D
-      0.309  clk  monopulse.stage_shift[4][1]$_DFF_P_/Q  angle_loop.err_el[1]$_DFFE_PP_/D
-      0.316  clk  monopulse.stage_shift[4][1]$_DFF_P_/Q  angle_loop.err_el[10]$_DFFE_PP_/D
-   # pilot_inputs worst setup slack 2.673 ns, pil_data[9] to pilot_in.pin_data[9]$_DFF_P_/D
-   # tap_outputs worst setup slack 1.982 ns, tap_data[22]$_DFF_PN0_/Q to tap_data[22]
+      0.054  clk  monopulse.stage_shift[4][0]$_DFF_P_/Q  angle_loop.err_az[2]$_DFFE_PP_/D
+      0.076  clk  monopulse.stage_shift[4][0]$_DFF_P_/Q  angle_loop.err_el[2]$_DFFE_PP_/D
+      0.155  clk  correlator.symbol1_sum[10]$_DFF_P_/Q  correlator.pair_word[173]$_DFF_P_/D
+      0.173  clk  correlator.symbol1_sum[10]$_DFF_P_/Q  correlator.pair_word[124]$_DFF_P_/D
+      0.184  clk  correlator.symbol1_sum[10]$_DFF_P_/Q  correlator.pair_word[174]$_DFF_P_/D
+      0.196  clk  correlator.symbol1_sum[10]$_DFF_P_/Q  correlator.pair_word[123]$_DFF_P_/D
+      0.240  clk  lms.ring[58]$_DFF_P_/Q  lms.rt_wr_data[43]$_SDFF_PN1_/D
+      0.253  clk  monopulse.stage_shift[4][0]$_DFF_P_/Q  angle_loop.err_el[15]$_DFFE_PP_/D
+      0.255  clk  lms.filter_x[0]$_DFF_PN0_/Q  lms.filter_round[0]$_DFF_P_/D
+      0.255  clk  lms.ring[58]$_DFF_P_/Q  lms.rt_wr_data[46]$_SDFF_PN1_/D
+   # pilot_inputs worst setup slack 2.715 ns, pil_data[36] to pilot_in.pin_data[36]$_DFF_P_/D
+   # tap_outputs worst setup slack 2.040 ns, tap_data[22]$_DFF_PN0_/Q to tap_data[22]
 
 Hold, func, fast corner
 -----------------------
@@ -30,18 +30,18 @@ Hold, func, fast corner
 
    # hold, bte_func, fast corner, fast_1p32V_m40C.spef
    # slack_ns  clock  startpoint  endpoint
-      0.050  clk  pilot_in.pin_data[31]$_DFF_P_/Q  beat_data[31]$_DFF_P_/D
-      0.051  clk  monopulse.numerator_sum[18]$_DFF_P_/Q  monopulse.general_sum[0][24]$_DFF_P_/SCD
-      0.052  clk  monopulse.numerator_total[9]$_DFF_P_/Q  monopulse.axis_numerator[0][9]$_DFFE_PP_/SCD
-      0.052  clk  cap_rd_word[2]$_DFFE_PN0P_/Q  capture.capture_b.macro/A_ADDR[2]
-      0.053  clk  pilot_in.pin_data[6]$_DFF_P_/Q  beat_data[6]$_DFF_P_/D
-      0.053  clk  bank_wr_addr[5]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_ADDR[5]
-      0.053  clk  bank_wr_data[55]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_DIN[55]
-      0.053  clk  capture.capture_a.wdata[47]$_DFF_P_/Q  lms.rt_wr_data[8]$_SDFF_PN1_/SCD
-      0.054  clk  angle_loop.term[0]$_DFFE_PN0P_/Q  angle_loop.state_memory.macro/A_ADDR[1]
-      0.054  clk  correlator.stage_term[0]$_DFF_P_/Q  monopulse.return_last[1]$_DFF_P_/SCD
-   # pilot_inputs worst hold slack 0.291 ns, pil_data[33] to pilot_in.pin_data[33]$_DFF_P_/D
-   # tap_outputs worst hold slack 0.343 ns, tap_data[1]$_DFF_PN0_/Q to tap_data[1]
+      0.050  clk  bank_wr_data[27]$_DFF_P_/Q  beam_banks.banks[1].sram.macro/A_DIN[27]
+      0.051  clk  angle_loop.err_el[9]$_DFFE_PP_/Q  angle_loop.error_elevation[9]$_DFF_P_/D
+      0.051  clk  angle_loop.err_az[7]$_DFFE_PP_/Q  angle_loop.angle_total[19]$_DFF_P_/SCD
+      0.052  clk  angle_loop.err_el[1]$_DFFE_PP_/Q  angle_loop.error_elevation[1]$_DFF_P_/D
+      0.052  clk  angle_loop.err_az[9]$_DFFE_PP_/Q  angle_loop.error_azimuth[9]$_DFF_P_/D
+      0.053  clk  lms.rt_wr_data[48]$_SDFF_PN1_/Q  tap_sender.hold_upper[27]$_DFF_P_/SCD
+      0.053  clk  regs.drop_count[13]$_DFF_PN0_/Q  angle_loop.gain_angle[6]$_DFF_P_/SCD
+      0.054  clk  bank_wr_addr[1]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_ADDR[1]
+      0.054  clk  capture.capture_a.wdata[36]$_DFF_P_/Q  capture.capture_a.macro/A_DIN[36]
+      0.054  clk  angle_loop.err_el[13]$_DFFE_PP_/Q  angle_loop.error_elevation[13]$_DFF_P_/D
+   # pilot_inputs worst hold slack 0.249 ns, pil_data[18] to pilot_in.pin_data[18]$_DFF_P_/D
+   # tap_outputs worst hold slack 0.365 ns, tap_parity[2]$_DFF_PN0_/Q to tap_parity[2]
 
 Setup, capture, slow corner
 ---------------------------
@@ -50,16 +50,16 @@ Setup, capture, slow corner
 
    # setup, bte_capture, slow corner, slow_1p08V_125C.spef
    # slack_ns  clock  startpoint  endpoint
-     19.952  clk  steer_ready  angle_loop.tail_valid$_DFFE_PN0P_/D
-     20.158  clk  soft_in_data[27]  passthrough.west_data[27]$_DFF_P_/D
-     20.289  clk  steer_ready  angle_loop.tail_term[3]$_DFFE_PN0P_/D
-     20.377  clk  steer_ready  angle_loop.tail_term[1]$_DFFE_PN0P_/D
-     20.389  clk  steer_ready  angle_loop.tail_term[4]$_DFFE_PN0P_/D
-     20.406  clk  steer_ready  angle_loop.tail_term[2]$_DFFE_PN0P_/D
-     20.431  clk  soft_in_data[103]  passthrough.west_data[103]$_DFF_P_/D
-     20.464  clk  soft_in_data[8]  passthrough.west_data[8]$_DFF_P_/D
-     20.489  clk  soft_in_data[118]  passthrough.west_data[118]$_DFF_P_/D
-     20.551  clk  soft_in_data[93]  passthrough.west_data[93]$_DFF_P_/D
+     19.812  clk  steer_ready  angle_loop.tail_valid$_DFFE_PN0P_/D
+     19.854  clk  steer_ready  angle_loop.tail_term[4]$_DFFE_PN0P_/D
+     19.893  clk  steer_ready  angle_loop.tail_term[2]$_DFFE_PN0P_/D
+     19.903  clk  steer_ready  angle_loop.tail_term[0]$_DFFE_PN0P_/D
+     19.904  clk  steer_ready  steer_term[2]$_DFFE_PN0P_/D
+     19.908  clk  steer_ready  angle_loop.tail_term[3]$_DFFE_PN0P_/D
+     20.061  clk  steer_ready  steer_term[3]$_DFFE_PN0P_/D
+     20.107  clk  steer_ready  steer_el[15]$_DFF_PN0_/D
+     20.165  clk  steer_ready  steer_el[10]$_DFF_PN0_/D
+     20.173  clk  steer_ready  steer_az[4]$_DFF_PN0_/D
 
 Hold, capture, fast corner
 --------------------------
@@ -68,16 +68,16 @@ Hold, capture, fast corner
 
    # hold, bte_capture, fast corner, fast_1p32V_m40C.spef
    # slack_ns  clock  startpoint  endpoint
-      0.050  clk  pilot_in.pin_data[31]$_DFF_P_/Q  beat_data[31]$_DFF_P_/D
-      0.051  clk  monopulse.numerator_sum[18]$_DFF_P_/Q  monopulse.general_sum[0][24]$_DFF_P_/SCD
-      0.052  clk  monopulse.numerator_total[9]$_DFF_P_/Q  monopulse.axis_numerator[0][9]$_DFFE_PP_/SCD
-      0.052  clk  cap_rd_word[2]$_DFFE_PN0P_/Q  capture.capture_b.macro/A_ADDR[2]
-      0.053  clk  pilot_in.pin_data[6]$_DFF_P_/Q  beat_data[6]$_DFF_P_/D
-      0.053  clk  bank_wr_addr[5]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_ADDR[5]
-      0.053  clk  bank_wr_data[55]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_DIN[55]
-      0.053  clk  capture.capture_a.wdata[47]$_DFF_P_/Q  lms.rt_wr_data[8]$_SDFF_PN1_/SCD
-      0.054  clk  angle_loop.term[0]$_DFFE_PN0P_/Q  angle_loop.state_memory.macro/A_ADDR[1]
-      0.054  clk  correlator.stage_term[0]$_DFF_P_/Q  monopulse.return_last[1]$_DFF_P_/SCD
+      0.050  clk  bank_wr_data[27]$_DFF_P_/Q  beam_banks.banks[1].sram.macro/A_DIN[27]
+      0.051  clk  angle_loop.err_el[9]$_DFFE_PP_/Q  angle_loop.error_elevation[9]$_DFF_P_/D
+      0.051  clk  angle_loop.err_az[7]$_DFFE_PP_/Q  angle_loop.angle_total[19]$_DFF_P_/SCD
+      0.052  clk  angle_loop.err_el[1]$_DFFE_PP_/Q  angle_loop.error_elevation[1]$_DFF_P_/D
+      0.052  clk  angle_loop.err_az[9]$_DFFE_PP_/Q  angle_loop.error_azimuth[9]$_DFF_P_/D
+      0.053  clk  lms.rt_wr_data[48]$_SDFF_PN1_/Q  tap_sender.hold_upper[27]$_DFF_P_/SCD
+      0.053  clk  regs.drop_count[13]$_DFF_PN0_/Q  angle_loop.gain_angle[6]$_DFF_P_/SCD
+      0.054  clk  bank_wr_addr[1]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_ADDR[1]
+      0.054  clk  capture.capture_a.wdata[36]$_DFF_P_/Q  capture.capture_a.macro/A_DIN[36]
+      0.054  clk  angle_loop.err_el[13]$_DFFE_PP_/Q  angle_loop.error_elevation[13]$_DFF_P_/D
 
 Setup, shift, slow corner
 -------------------------
@@ -86,16 +86,16 @@ Setup, shift, slow corner
 
    # setup, bte_shift, slow corner, slow_1p08V_125C.spef
    # slack_ns  clock  startpoint  endpoint
-     19.952  clk  steer_ready  angle_loop.tail_valid$_DFFE_PN0P_/D
-     20.158  clk  soft_in_data[27]  passthrough.west_data[27]$_DFF_P_/D
-     20.289  clk  steer_ready  angle_loop.tail_term[3]$_DFFE_PN0P_/D
-     20.377  clk  steer_ready  angle_loop.tail_term[1]$_DFFE_PN0P_/D
-     20.389  clk  steer_ready  angle_loop.tail_term[4]$_DFFE_PN0P_/D
-     20.406  clk  steer_ready  angle_loop.tail_term[2]$_DFFE_PN0P_/D
-     20.431  clk  soft_in_data[103]  passthrough.west_data[103]$_DFF_P_/D
-     20.464  clk  soft_in_data[8]  passthrough.west_data[8]$_DFF_P_/D
-     20.489  clk  soft_in_data[118]  passthrough.west_data[118]$_DFF_P_/D
-     20.551  clk  soft_in_data[93]  passthrough.west_data[93]$_DFF_P_/D
+     19.812  clk  steer_ready  angle_loop.tail_valid$_DFFE_PN0P_/D
+     19.854  clk  steer_ready  angle_loop.tail_term[4]$_DFFE_PN0P_/D
+     19.893  clk  steer_ready  angle_loop.tail_term[2]$_DFFE_PN0P_/D
+     19.903  clk  steer_ready  angle_loop.tail_term[0]$_DFFE_PN0P_/D
+     19.904  clk  steer_ready  steer_term[2]$_DFFE_PN0P_/D
+     19.908  clk  steer_ready  angle_loop.tail_term[3]$_DFFE_PN0P_/D
+     20.061  clk  steer_ready  steer_term[3]$_DFFE_PN0P_/D
+     20.107  clk  steer_ready  steer_el[15]$_DFF_PN0_/D
+     20.165  clk  steer_ready  steer_el[10]$_DFF_PN0_/D
+     20.173  clk  steer_ready  steer_az[4]$_DFF_PN0_/D
 
 Hold, shift, fast corner
 ------------------------
@@ -104,13 +104,13 @@ Hold, shift, fast corner
 
    # hold, bte_shift, fast corner, fast_1p32V_m40C.spef
    # slack_ns  clock  startpoint  endpoint
-      0.050  clk  pilot_in.pin_data[31]$_DFF_P_/Q  beat_data[31]$_DFF_P_/D
-      0.051  clk  monopulse.numerator_sum[18]$_DFF_P_/Q  monopulse.general_sum[0][24]$_DFF_P_/SCD
-      0.052  clk  monopulse.numerator_total[9]$_DFF_P_/Q  monopulse.axis_numerator[0][9]$_DFFE_PP_/SCD
-      0.052  clk  cap_rd_word[2]$_DFFE_PN0P_/Q  capture.capture_b.macro/A_ADDR[2]
-      0.053  clk  pilot_in.pin_data[6]$_DFF_P_/Q  beat_data[6]$_DFF_P_/D
-      0.053  clk  bank_wr_addr[5]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_ADDR[5]
-      0.053  clk  bank_wr_data[55]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_DIN[55]
-      0.053  clk  capture.capture_a.wdata[47]$_DFF_P_/Q  lms.rt_wr_data[8]$_SDFF_PN1_/SCD
-      0.054  clk  angle_loop.term[0]$_DFFE_PN0P_/Q  angle_loop.state_memory.macro/A_ADDR[1]
-      0.054  clk  correlator.stage_term[0]$_DFF_P_/Q  monopulse.return_last[1]$_DFF_P_/SCD
+      0.050  clk  bank_wr_data[27]$_DFF_P_/Q  beam_banks.banks[1].sram.macro/A_DIN[27]
+      0.051  clk  angle_loop.err_el[9]$_DFFE_PP_/Q  angle_loop.error_elevation[9]$_DFF_P_/D
+      0.051  clk  angle_loop.err_az[7]$_DFFE_PP_/Q  angle_loop.angle_total[19]$_DFF_P_/SCD
+      0.052  clk  angle_loop.err_el[1]$_DFFE_PP_/Q  angle_loop.error_elevation[1]$_DFF_P_/D
+      0.052  clk  angle_loop.err_az[9]$_DFFE_PP_/Q  angle_loop.error_azimuth[9]$_DFF_P_/D
+      0.053  clk  lms.rt_wr_data[48]$_SDFF_PN1_/Q  tap_sender.hold_upper[27]$_DFF_P_/SCD
+      0.053  clk  regs.drop_count[13]$_DFF_PN0_/Q  angle_loop.gain_angle[6]$_DFF_P_/SCD
+      0.054  clk  bank_wr_addr[1]$_DFF_P_/Q  beam_banks.banks[3].sram.macro/A_ADDR[1]
+      0.054  clk  capture.capture_a.wdata[36]$_DFF_P_/Q  capture.capture_a.macro/A_DIN[36]
+      0.054  clk  angle_loop.err_el[13]$_DFFE_PP_/Q  angle_loop.error_elevation[13]$_DFF_P_/D

@@ -456,3 +456,13 @@ One row for each run that decided something. Slacks are at the slow corner with 
      - 0
      - skew 0.431 ns slow, 0.222 ns fast, insertion 2.222 ns; clock 20.9 mW of 87.3 mW; 51.3% (revision 51.2%)
      - release_1_1.rst
+   * - release 1.2: make signoff RECORD=1, fresh clone, empty build folder and HOME, mended RTL
+     - d2b4b04
+     - sign-off: SIGNOFF PASS bte (28) and bte_eco (29), signoff: 9 passed, 0 failed, 169 min
+     - +0.054
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - skew 0.307 ns at global route, 0.540 ns routed, 0.499 ns slow and 0.208 ns fast final, insertion 2.055 ns; clock 20.1 mW of 86.6 mW; 51.2% (revision 51.2%)
+     - release_1_2.rst
