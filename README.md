@@ -126,7 +126,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off group
 
 `make signoff` rebuilds the layout to GDS (`make gds`), then runs the base's sign-off and own checks beside the revision's flow and sign-off. The base side runs `signoff run signoff/bte.toml` with every group, and then the project's own checks: `scripts/scan_shift.sh` (shifts through all eight chains of the final netlist), `scripts/four_state.sh` (no control output unknown after reset, in Icarus) and `scripts/check_layout.tcl` (utilization, aspect ratio, pin sides and order, and insertion delay and skew over every register and SRAM clock pin at both corners, on the sign-off's SPEF). `RECORD=1` renews `runs/signoff.csv`.
 
-The CI sequence was last run through `.ci/run` in a fresh clone of commit df51a33, with an empty `HOME` and four threads beside the release run, and ended `ci: 6 passed, 0 failed` in 14 minutes. Later commits change only records, documents and `runs/signoff.csv`, which CI does not read. It covers the flow up to placement, so the clock, routing and ECO stages do not run in it; `make signoff` runs them.
+The CI sequence was last run through `.ci/run` in a fresh clone of commit b0eeb8e, with an empty `HOME` and eight threads, and ended `ci: 6 passed, 0 failed` in 11 minutes (at df51a33, with four threads beside the release run, in 14 minutes). Later commits change only the README. It covers the flow up to placement, so the clock, routing and ECO stages do not run in it; `make signoff` runs them.
 
 Stages, each saving a database in `build/bte/`: `make synth`, `floorplan`, `pdn`, `place`, `reset`, `cts`, `repair`, `test_hold`, `global_route` (two sessions: global route and clock matching, then repair), `detail_route`, `eco` and `gds`. `make clock-picture` draws the base's routed clock nets alone to `build/bte/clock_tree.png`, and `scripts/clock_report_run.tcl` and `scripts/power_groups.py` report the tree by region, level and cell kind and the power by group. A stage runs again when the content of one of its inputs changes. `make cases` regenerates the bench inputs.
 
